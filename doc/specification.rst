@@ -1,0 +1,401 @@
+Albatross-RAN specification
+===========================
+
+Albatross-RAN is the register access network of a 51.2 Tb/s switch ASIC. It carries 64-bit register reads and
+writes from the management complex to the 64 leaf ports of the packet pipelines and returns read data to the host
+in the order in which the host issued the reads. The design has two levels. ``ran_top`` holds the hub as flat logic
+with five SRAMs and eight copies of the hardened tile ``ran_tile``. Each tile serves eight leaf ports. Both levels
+are implemented in ASAP7 and signed off at 1.0 GHz.
+
+This document is the user guide and the specification. What is seen at the ports and in the configuration
+registers, including the outcome of every request that can meet another on one address or resource, is given in
+*Albatross-RAN interface*.
+
+Normal operation
+----------------
+
+The host writes a 128-bit request into the host request port on ``host_clk``. Reads, writes and broadcast writes
+are routed to the leaves by address. The hub decodes the tile by the host address, holds posted writes in a
+write-combine buffer, assigns every read a tag in arrival order, and sends each request to its tile. The root
+router of the tile selects one of its two mid routers by address, and the mid router selects one of its four leaf
+ports. A read response comes back from the leaf into a response entry that was reserved when the read was sent,
+moves up through the root router to the hub, and leaves the hub in tag order on the host response port.
+
+Configuration writes set the address maps and the leaf credit maximums. After reset every range is disabled and
+every leaf is absent, so you must configure the network before it reaches any leaf. A typical start is:
+
+1. Wait until ``host_req_ready`` is high.
+2. Write ``TILE_RANGE_t`` for each tile in use.
+3. For each tile, write ``MID_RANGE_A`` and ``MID_RANGE_B``, then each ``LEAF_RANGE_l`` and ``LEAF_CREDIT_l``.
+4. Send reads and writes.
+
+Packets
+-------
+
+Registers are 64 bits wide and are always written whole. Addresses are register addresses, so address *n* and
+*n* + 1 are adjacent 64-bit registers.
+
+.. table:: Host request (``host_req_data``, 128 bits)
+
+   ========== ========= ======================================
+   Bits       Field     Meaning
+   ========== ========= ======================================
+   127:124    opcode    see the opcode table
+   123:64     address   60-bit register address
+   63:0       data      write data, zero for reads
+   ========== ========= ======================================
+
+.. table:: Tile request (``hub_req_data`` and ``leaf_req_data``, 118 bits)
+
+   ========== ========= ======================================
+   Bits       Field     Meaning
+   ========== ========= ======================================
+   117:114    opcode    as in the host request
+   113:106    tag       hub tag of a read, zero for writes
+   105:64     address   42-bit tile address (host address bits 41:0)
+   63:0       data      write data, zero for reads
+   ========== ========= ======================================
+
+.. table:: Tile response (``leaf_rsp_data`` and ``hub_rsp_data``, 76 bits)
+
+   ========== ========= ==================================================
+   Bits       Field     Meaning
+   ========== ========= ==================================================
+   75:74      kind      01 read response, 10 configuration read response
+   73:72      status    see the status table
+   71:64      tag       tag of the request
+   63:0       data      read data, zero with an error status
+   ========== ========= ==================================================
+
+The host response is ``host_rsp_data[63:0]`` with ``host_rsp_status[1:0]``.
+
+.. table:: Opcodes
+
+   ====== ============== ========================================================
+   Code   Name           Meaning
+   ====== ============== ========================================================
+   1      READ           read one leaf register, answered
+   2      WRITE          posted write of one leaf register, not answered
+   3      BROADCAST      posted write of the same register at every present leaf
+   4      CFG_READ       read one configuration register, answered
+   5      CFG_WRITE      posted write of one configuration register
+   other  (none)         dropped and counted in ``HUB_DROPS`` or ``ROOT_DROPS``
+   ====== ============== ========================================================
+
+.. table:: Response status
+
+   ====== ============== ==========================================================
+   Code   Name           Meaning
+   ====== ============== ==========================================================
+   0      OKAY           data is valid
+   1      DECODE_ERROR   no range matched, the leaf is absent, or no such register
+   2      RESET_ERROR    the core domain was reset while the read was outstanding
+   3      (reserved)     never sent by the network
+   ====== ============== ==========================================================
+
+A leaf answers a READ with kind 01, status OKAY, the request's tag and the register value. The tile forwards leaf
+responses unchanged.
+
+Address maps
+------------
+
+Every range register has the same format: ``base`` in bits 17:0, ``limit`` in bits 49:32 and ``enable`` in bit 63.
+A range matches an address segment *s* when it is enabled and base <= *s* <= limit. Where several ranges of one
+level match, the lowest-numbered range wins. Other bits read as zero.
+
+.. table:: Range comparisons
+
+   ============== =================== ===================================
+   Level          Register            Segment compared
+   ============== =================== ===================================
+   hub            ``TILE_RANGE_t``    host address bits 59:42
+   root router    ``MID_RANGE_A/B``   tile address bits 41:24
+   mid router     ``LEAF_RANGE_l``    tile address bits 41:24
+   ============== =================== ===================================
+
+Mid router A owns leaves 0 to 3 and mid router B leaves 4 to 7. A mid router compares an address only with the
+ranges of its own four leaves. The leaf receives the whole 42-bit tile address and decodes the low bits itself.
+
+Configuration packets address a register by host address bits 11:0. Bit 11 clear selects a hub register at bits
+7:0. Bit 11 set selects register bits 7:0 of the tile given by bits 10:8. Bits 59:12 are ignored. The hub sends a
+tile configuration packet to that tile with the register number in tile address bits 7:0 and all other address
+bits zero.
+
+Configuration registers
+-----------------------
+
+.. table:: Hub registers
+
+   ======= ================ ====== =============================================================
+   Offset  Name             Access Fields
+   ======= ================ ====== =============================================================
+   0x00+t  TILE_RANGE_t     RW     range of tile *t* (t = 0 to 7)
+   0x10    BIST_CONTROL     W      bit 0 written as 1 starts memory BIST; reads as zero
+   0x11    BIST_STATUS      R      bit 0 running, bit 1 done, bit 2 failed, bits 12:8 failing SRAMs
+   0x12    HUB_DROPS        R      bits 15:0, writes dropped by the hub, saturating
+   ======= ================ ====== =============================================================
+
+.. table:: Tile registers
+
+   ========== ================ ====== ================================================================
+   Offset     Name             Access Fields
+   ========== ================ ====== ================================================================
+   0x00       MID_RANGE_A      RW     range of mid router A (root router)
+   0x01       MID_RANGE_B      RW     range of mid router B (root router)
+   0x10+l     LEAF_RANGE_l     RW     range of leaf *l* (l = 0 to 7, in its mid router)
+   0x20+l     LEAF_CREDIT_l    RW     bits 3:0, credit maximum of leaf *l*; zero marks the leaf absent
+   0x30       ROOT_DROPS       R      bits 15:0, writes dropped by the root router, saturating
+   0x31       MID_A_DROPS      R      bits 15:0, writes dropped by mid router A, saturating
+   0x32       MID_B_DROPS      R      bits 15:0, writes dropped by mid router B, saturating
+   ========== ================ ====== ================================================================
+
+A CFG_READ of an offset that is not listed is answered with DECODE_ERROR. A CFG_WRITE to such an offset, or to a
+read-only register, is ignored and not counted. The bits of ``BIST_STATUS`` that name SRAMs are, from bit 8:
+``u_wcb_data0``, ``u_wcb_data1``, ``u_wcb_tag``, ``u_tag_table``, ``u_rob``.
+
+Routing, errors and drops
+-------------------------
+
+.. table:: Outcome of a request at each level
+
+   ============= ===================== ================================ ==================================
+   Level         Case                  READ or CFG_READ                 WRITE
+   ============= ===================== ================================ ==================================
+   hub           no tile range         DECODE_ERROR from the hub        dropped, ``HUB_DROPS`` + 1
+   root router   no mid range          DECODE_ERROR from the root       dropped, ``ROOT_DROPS`` + 1
+   mid router    no leaf range         DECODE_ERROR from a reserved     dropped, ``MID_x_DROPS`` + 1
+                                       response entry
+   mid router    leaf credit max zero  DECODE_ERROR from a reserved     dropped, ``MID_x_DROPS`` + 1
+                                       response entry
+   any           unknown opcode        not answered                     dropped, ``HUB_DROPS`` or
+                                                                        ``ROOT_DROPS`` + 1
+   ============= ===================== ================================ ==================================
+
+A BROADCAST is not decoded by range. The hub sends it to all eight tiles, the root router to both mid routers and
+each mid router to every present leaf. Copies to absent leaves are dropped and not counted. A mid router sends a
+broadcast only when every present leaf of its four has a credit and a free output register, so all its copies
+leave in one cycle.
+
+Flow control
+------------
+
+Leaf credits
+   Each leaf port has a credit counter in its mid router. A request to the leaf takes one credit, and each pulse
+   on ``leaf_req_credit`` returns one. A write to ``LEAF_CREDIT_l`` changes the counter by the difference between
+   the new and the old maximum, so requests already at the leaf are still counted. The counter can go negative
+   this way, and the leaf then gets nothing until enough credits return. Leaves send no credit pulses of their own
+   after reset: the maximum that software writes gives the first credits.
+
+Request slot reservation
+   A READ or CFG_READ for a mid router leaves the root router only when that mid router has a free response
+   entry. The entry is reserved when the read is loaded into the leaf output register and is free again in the
+   cycle in which its response moves to the select register. A response therefore never waits for space on its
+   way up, which keeps response return free of deadlock. A leaf sends no back pressure on responses.
+
+Hub to tile request credits
+   The root router's input FIFO holds 8 requests. The hub keeps one credit counter per tile, reset to zero. Each
+   pulse on ``hub_req_credit`` returns one credit. A tile sends 8 pulses, one per cycle, once all of it is out of
+   reset, and one pulse for each FIFO entry freed afterwards. The hub sends a request only with a credit.
+
+Tile to hub response credits
+   The tile keeps one response credit counter, reset to zero, of at most 15 credits. Each pulse on
+   ``hub_rsp_credit`` returns one. The hub's response FIFO for each tile holds 4 responses. The hub sends its 4
+   initial pulses only after the tile's first request credit has arrived, because a tile ignores its inputs until
+   all of it is out of reset. A tile bench may give any count from 1 to 15.
+
+Ordering
+--------
+
+Responses leave the host port in the order in which the host sent the reads (READ and CFG_READ), whatever order
+the tiles return them in. The hub gives each read the next of 256 tags and holds at most 256 reads outstanding. A
+tag is free again when its response has left on the host port.
+
+Within one tile the requests to one leaf arrive in the order in which the hub issued them, and each mid router
+returns its responses in the order in which it sent the reads. Responses of the two mid routers may pass each
+other in the root router, and responses of different tiles in the hub.
+
+Write combining
+~~~~~~~~~~~~~~~
+
+The hub merges posted writes to the same two-register group before they are issued. A group is host address bits
+59:1, so registers 2*g* and 2*g* + 1 form group *g*. The buffer is direct-mapped with 128 entries indexed by
+address bits 7:1. ``u_wcb_data0`` holds the even register, ``u_wcb_data1`` the odd one and ``u_wcb_tag`` the tile
+number and address bits 59:8. Each entry has a valid bit for each register and the buffer keeps a count of valid
+entries, all in flip-flops with synchronous reset.
+
+The rules are:
+
+* A WRITE to a held group stores its data and sets its register's valid bit. Only the last value written to a
+  register while it is held is issued.
+* A WRITE to another group at a held index evicts that entry first.
+* A READ of a held group evicts that entry first and is issued after the eviction.
+* A READ of a group that is not held is issued at once and may pass held writes of other groups.
+* A BROADCAST, every CFG_WRITE and a BIST start wait until every earlier request has left the lookup pipeline and
+  updated the tag, data and valid bits. They then evict every valid entry and are issued after the evictions.
+* An entry that has not been written for 64 core cycles is evicted in a free issue slot. An entry can be evicted
+  this way from 32 cycles after its last write.
+* An eviction issues the valid registers of the entry as separate WRITE requests, the even register first.
+
+Every lookup compares its index with the tag writes still in the pipeline. The tag is read in the cycle of the
+lookup and written two cycles later, and a lookup whose index matches a pending tag write stalls until that write
+has landed. A WRITE that is not combined reaches its leaf within 128 core cycles of leaving the request FIFO when
+its tile takes requests.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+A CFG_WRITE to a hub range or a BIST start also waits until no request is left in the hub's issue registers, so
+that no request is routed by a mixture of the old and the new map. A BIST start also waits until no read is
+outstanding. Tile configuration packets travel in order with the tile's other requests. A tile register change
+takes effect when the packet reaches the unit that holds the register, so the requests ahead of it use the old
+map and those behind it the new one.
+
+Memory BIST
+-----------
+
+Writing 1 to bit 0 of ``BIST_CONTROL`` starts a March C- test of all five SRAMs in parallel through their
+wrappers: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0, with all-zero and all-one words. The start
+waits as described above. While BIST runs, the hub serves only a CFG_READ of its own registers at the head of its
+request queue, and every other request waits behind it. ``BIST_STATUS`` shows running until the test ends, then
+done and the failing SRAMs. The WCB valid bits are clear after BIST, and the contents of the SRAMs are undefined.
+A core reset stops BIST and clears its status.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks
+
+   ============== =========== ============ ====================================================
+   Clock          Function    Shift        Domain
+   ============== =========== ============ ====================================================
+   ``core_clk``   1.000 ns    10.000 ns    hub core logic and all tiles
+   ``host_clk``   1.250 ns    10.000 ns    host side of the hub, asynchronous to ``core_clk``
+   ============== =========== ============ ====================================================
+
+Only the two asynchronous FIFOs cross between the clocks, with Gray-coded pointers through two-flop synchronizers
+(``ran_sync``). ``core_rst_n`` and ``host_rst_n`` are asynchronous active-low inputs of ``ran_top``. Each is
+synchronized in its own domain and into the other domain, and all flip-flops use synchronous reset.
+
+* While either domain is in reset, ``host_req_ready`` is low and no response is sent. A side of a FIFO clears its
+  pointers only after the other side has acknowledged the reset through the synchronizers. ``host_req_ready``
+  rises once both domains are out of reset and both FIFOs are empty.
+* A core reset alone discards all core-side state, the held writes and the requests still in the request FIFO.
+  The host side answers every read that it still counts as outstanding with RESET_ERROR and zero data, in order.
+  Posted writes that were accepted before the reset may or may not have reached their leaves.
+* A host reset alone clears the host side and both FIFOs. The core side completes the requests that it had taken,
+  so their writes still reach the leaves, and discards the responses of every read taken before the reset.
+* The hub drives each tile's ``core_rst_n`` from a register. The tile pipelines it inside and ignores its leaf
+  and hub inputs until all of it is out of reset. Leaves are reset with the chip's ``core_rst_n`` and discard
+  their requests, responses and credits across the reset.
+* After a reset all ranges are disabled, all leaf credit maximums and counters are zero, and the drop counters
+  are zero.
+
+Test
+----
+
+All flip-flops are replaced by scan flip-flops (``SDFH``) after synthesis. Chains stay in one clock domain: 8 per
+tile, 4 in the hub's core domain and 1 in its host domain. ``ran_tile`` has ``scan_in[7:0]`` and
+``scan_out[7:0]``. ``ran_top`` has ``scan_in[12:0]`` and ``scan_out[12:0]``: chains 0 to 7 run through the
+same-numbered chain of tiles 0 to 7 in series, chains 8 to 11 through the hub's core domain and chain 12 through
+its host domain. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. ``scan_en`` also enables every clock
+gate, and every clock gate enable is forced on during reset so that reset reaches gated registers.
+
+Units
+-----
+
+.. table:: Units
+
+   ===================== ==========================================================================
+   Unit                  Job
+   ===================== ==========================================================================
+   ``ran_host_if``       host port registers, both asynchronous FIFOs, reset synchronizers and
+                         handshake, RESET_ERROR answers
+   ``ran_cfg``           hub registers and the tile range decode
+   ``ran_wcb``           tag assignment, opcode decode and the write-combine buffer pipeline
+   ``ran_issue``         one output register and request credit counter per tile, broadcast copies,
+                         tile reset registers
+   ``ran_tag_table``     a 32-bit record per outstanding read in ``u_tag_table``
+   ``ran_rsp_merge``     one response FIFO of 4 per tile and the hub's own responses, round robin
+   ``ran_rob``           reorder buffer ``u_rob`` with valid and status bits in flip-flops
+   ``ran_mbist``         March C- over the five SRAMs
+   ``ran_hub``           the hub, all of the above
+   ``ran_root_router``   input FIFO, root registers, mid router select, response merge
+   ``ran_mid_router``    leaf output registers, credits, response entries, in-order return
+   ``ran_tile``          root router, two mid routers, transport stages for mid router B
+   ``ran_sram_*``        SRAM wrappers with the BIST port
+   ``ran_clock_gate``    clock gate cell with test enable on ``scan_en``
+   ``ran_sync``          two-flop synchronizer
+   ===================== ==========================================================================
+
+Response path and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A response is registered at these points in the tile: the response entry, written straight from the leaf port
+(1), the mid router's select register (2), the root merge register (3) and the hub port output register (4). Mid
+router B lies about 125 um from the root and has one transport stage each way, which adds a fifth register on its
+responses. The latency from a response at a leaf port to the response at the hub port is therefore 4 cycles for
+leaves 0 to 3 and 5 for leaves 4 to 7, within the specification's limit of 7.
+
+The in-order selection in the mid router takes one cycle. The head of the ordering queue names the response entry
+of the oldest read. When that entry is filled, it moves to the select register, the queue advances and the entry
+is free again in the same cycle, so a new read can reserve it.
+
+With the testbench leaf, which answers one cycle after it takes a request, an entry is busy for 4 cycles. With
+``MID_RSP_ENTRIES`` = 4 one mid router returns one response per cycle for any mix of its leaves. With 2 entries it
+returns one every two cycles. ``MID_RSP_ENTRIES`` is legal from 2 to 8.
+
+Hub pipeline
+~~~~~~~~~~~~
+
+The hub's SRAMs are single-port. The host port delivers at most 0.8 requests per core cycle. A WRITE or READ that
+looks up the buffer reads the tag in one cycle and may write it two cycles later, so lookups are limited to about
+one every two cycles when they write. The tag table is written when a read is issued and read when its response
+returns, so reads are accepted at up to one every two core cycles. The reorder buffer is written only for a
+response that arrives before its turn. The response at the head goes straight to the host FIFO.
+
+Inside the hub the units exchange these streams, all in the core domain with valid and ready:
+
+.. table:: Hub internal streams
+
+   ==================== =================== ================== ===============================================
+   Stream               From                To                 Content
+   ==================== =================== ================== ===============================================
+   request              ``ran_host_if``     ``ran_wcb``        128-bit host request
+   issue                ``ran_wcb``         ``ran_issue``      tile number or broadcast, 118-bit tile request
+   record               ``ran_issue``       ``ran_tag_table``  tag and 32-bit record of a read sent to a tile
+   local response       ``ran_issue``       ``ran_rsp_merge``  tag, status and data of a hub answer
+   tile response        ``ran_rsp_merge``   ``ran_tag_table``  76-bit tile response
+   ordered response     ``ran_tag_table``   ``ran_rob``        tag, status and data, checked against its record
+   host response        ``ran_rob``         ``ran_host_if``    64 data and 2 status bits
+   ==================== =================== ================== ===============================================
+
+A response whose tag has no outstanding record, or whose tile differs from the record's, is dropped and counted
+in ``HUB_DROPS``.
+
+Floorplan
+---------
+
+The tile is a 5:1 strip with its long axis along x, placed between two packet-pipeline neighbors. The hub port is
+on the west short edge, with ``core_clk`` at its middle. The root router sits at the west end, mid router A at a
+quarter of the length and mid router B at three quarters. Leaves 0 and 1 are on the north edge and 2 and 3 on the
+south edge of the west half, and leaves 4 to 7 lie the same way on the east half. The tile routes signals on M1 to
+M6, and its power pins are its M6 straps.
+
+The top has two stacks of four tiles with the hub column between them. The west stack is mirrored so that every
+hub port faces the hub. Tiles in a stack are 10 um apart. The five SRAMs lie on the center line of the hub column,
+with the per-tile issue and response registers at each tile's end. The host port and both clocks enter at the
+north edge of the hub column. The top routes signals on M1 to M7. M8 and M9 carry only power, from bumps on a
+50 um grid.
+
+Power and IR drop
+-----------------
+
+The specification allows a static drop of 3% on each rail at 1.25 times power-virus power, for the tile's and the
+top's drops together. Static drop is linear in current, so this is 2.4% at the power that the virus workload gives.
+It is shared as 0.5% inside the tile, from its M6 pins, and 1.9% at the top, from the bumps to the tile pins and hub
+cells. Each SRAM counts as 3 mW.
+
+The power virus sends back-to-back broadcast writes of alternating data (0x5555... and 0xAAAA...) into every tile
+while every leaf port returns reads with alternating data. To make both happen in the same cycles, the virus first
+fills every response entry with reads, holds the leaf answers, and then releases them during a run of consecutive
+broadcasts. The power window covers only those overlapping cycles.
