@@ -69,6 +69,9 @@ Registers are 64 bits wide and are always written whole. Addresses are register 
 
 The host response is ``host_rsp_data[63:0]`` with ``host_rsp_status[1:0]``.
 
+Every request and response port of both levels is registered. While its valid is low, the data of an output
+port holds the value of its last transfer, and is undefined only before the first transfer after reset.
+
 .. table:: Opcodes
 
    ====== ============== ========================================================
