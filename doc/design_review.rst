@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through
+it. A second reading of the plan added cases 16 to 20. Each row gives the failing case, its severity, the fix that
+the specification now carries, and the test or run that covers it. Run names are those of the testbench runs
+(``tile:`` for the tile bench, ``top:`` for the top bench) or of the project's own scripts and flow runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Write-combine lookups inside the tag read-to-write window. A read of a register one cycle after a held write to
+       it misses and returns the old value, a broadcast one cycle later is overwritten by the held write, and writes
+       to both registers of a group one cycle apart lose a valid bit.
+     - serious
+     - Every lookup compares its index with the pending tag writes and stalls until they land. Valid bits are
+       flip-flops.
+     - ``top: combine`` (write then read, write then broadcast, both registers of a group, conflicting write then a
+       read of the victim, each at distances 1 and 2); WCB pipeline model
+   * - 2
+     - One posted write followed only by reads of other groups is never issued, and a configuration write that moves
+       a range overtakes a held write.
+     - serious
+     - Idle eviction after at most 64 core cycles. Every configuration write first evicts all valid entries.
+     - ``top: combine`` (write seen at the leaf within 128 cycles while another group is polled); ``top: config``
+       (map change after a held write)
+   * - 3
+     - A broadcast checks one group but writes every leaf, so a held unicast write to the same register is issued
+       after it and wins.
+     - serious
+     - A broadcast evicts every valid entry first.
+     - ``top: combine`` (held unicast writes in several leaves, then a broadcast, then reads)
+   * - 4
+     - Reads that all go to one mid router return 0.5 to 0.67 responses per cycle with 4 entries.
+     - serious
+     - Leaf registers in the mid router, responses written straight into their entry, and an entry free again when
+       its response moves to the select register, so it is busy 4 cycles.
+     - ``tile: throughput`` (figure ``rsp_per_kcycle``); ``make entries`` at 2 and 8 entries
+   * - 5
+     - A read that matches no range is never answered and blocks the reorder buffer, and with it configuration.
+     - serious
+     - A decode miss is answered with DECODE_ERROR where it is found, writes that match nothing are dropped and
+       counted, and the lowest-numbered range wins an overlap.
+     - ``tile: errors``; ``top: errors``
+   * - 6
+     - A BIST start with held writes and outstanding reads destroys them.
+     - serious
+     - A BIST start evicts every entry and waits until no read is outstanding. During BIST the hub serves only
+       configuration reads of its own registers.
+     - ``top: bist``
+   * - 7
+     - A credit rewrite ignores requests in flight and lets four requests into two buffers. A broadcast waiting at a
+       zero counter blocks the credit write behind it.
+     - serious
+     - A credit write changes the counter by the difference between the new and old maximum. A leaf with maximum zero
+       is absent.
+     - ``tile: credits``; ``tile: broadcast``; messages model
+   * - 8
+     - The FIFO pointers reset out of order, so one side sees phantom entries after a one-sided reset.
+     - serious
+     - Each side clears its pointers only after the other side acknowledges the reset. ``host_req_ready`` stays low
+       until both sides are out of reset.
+     - ``top: core_reset``; ``top: host_reset`` (several phases, access in the first cycle after ready)
+   * - 9
+     - Write-combine valid bits in the SRAM survive reset and make ``leaf_req_valid`` unknown at power-on.
+     - serious
+     - Valid bits and their count in flip-flops with synchronous reset.
+     - ``top: core_reset``; four-state reset simulation
+   * - 10
+     - A read held in a leaf across a core reset answers the first new read with old data.
+     - serious
+     - Leaves are reset with ``core_rst_n`` and discard requests, responses and credits. The tile ignores leaf inputs
+       during reset.
+     - ``tile: reset``; ``top: core_reset``
+   * - 11
+     - 48 of the 64 leaf ports face another tile across a 10 um channel and cannot reach the die edge.
+     - serious, integration
+     - Open. See case 21.
+     - top placement and routing with the leaf pins; channel-width script
+   * - 12
+     - An early response with error status reaches the host with good status.
+     - minor
+     - Two status bits per tag in flip-flops beside the reorder buffer's valid bits.
+     - ``top: order`` (error response ahead of a slow read)
+   * - 13
+     - A gated register group whose enable is low or unknown during reset stays unknown.
+     - minor
+     - Every clock gate enable is forced on during reset.
+     - four-state reset simulation
+   * - 14
+     - The first tile outline was too small for its cells and taps.
+     - minor
+     - The outline is derived from the synthesized cells and taps over the core.
+     - tile floorplan and utilization check at placement
+   * - 15
+     - The IR share was given to the wrong level.
+     - minor
+     - 0.5% inside the tile and 1.9% at the top.
+     - IR maps before and after the grid change
+   * - 16
+     - The reset reaches parts of a pipelined tile in different cycles.
+     - lead
+     - The tile ignores its inputs and sends no request credit until all of it is out of reset.
+     - ``tile: reset``
+   * - 17
+     - A one-sided reset moves a Gray pointer by several bits at once.
+     - lead
+     - As case 8.
+     - ``top: core_reset``; ``top: host_reset``
+   * - 18
+     - An ordinary write to a leaf whose credit maximum is zero waits forever for a credit and blocks the tile, and
+       with it the configuration write that would set the credit.
+     - serious
+     - Such a write is dropped and counted, like a write that matches no range.
+     - ``tile: errors``; ``top: errors`` (write directly after reset); messages model
+   * - 19
+     - A broadcast or configuration write can overtake a write that is still in the lookup pipeline, because the
+       evict-all rule only sees entries that are already valid.
+     - serious
+     - A broadcast, every configuration write and a BIST start wait until every earlier request has left the lookup
+       pipeline, then evict all valid entries.
+     - ``top: combine``; WCB pipeline model
+   * - 20
+     - Hub and tile could both supply the initial request credits, giving 16 credits for an 8-entry FIFO.
+     - serious
+     - The hub's counter resets to zero and each tile sends 8 pulses once it is out of reset. The hub sends its
+       response credits only after the tile's first request credit.
+     - ``tile: credits``; ``tile: reset``; messages model
+   * - 21
+     - The leaf ports between tiles end inside the channels, so the packet-pipeline wiring fails at chip integration.
+     - serious, integration
+     - Open. The rule is to route these ports to the die edge within ``ran_top`` over M7 and the channels.
+     - top routing (not built yet)
+   * - 22
+     - The power virus interleaved broadcasts and responses, so both ran at half rate and IR sign-off could pass on
+       too little current.
+     - serious
+     - The virus fills every response entry, holds the leaf answers and releases them during consecutive broadcasts.
+       Power is taken only over the overlapping cycles.
+     - ``tile: workload``; ``top: workload``
