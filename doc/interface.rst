@@ -85,17 +85,17 @@ Reset at the ports
    ============================ ================================================================================
    Event                        What the ports show
    ============================ ================================================================================
-   either reset of ran_top      ``host_req_ready`` and ``host_rsp_valid`` low until both domains are out of
-                                reset and both FIFOs are empty. The first request offered when ready rises is
-                                taken at that edge.
+   either reset of ran_top      ``host_req_ready`` low until both domains are out of reset and both FIFOs are
+                                empty. The first request offered when ready rises is taken at that edge. A
+                                response already offered by the host side stays offered until it is taken.
    core reset alone             every read that the host port still counts as outstanding is answered in order
-                                with RESET_ERROR and zero data, once ``host_rsp_valid`` may rise. Leaves see no
+                                with RESET_ERROR and zero data, before any later response. Leaves see no
                                 request until the network is configured again.
    host reset alone             responses of reads taken before the reset never appear. Posted writes that the
                                 core side had taken still reach their leaves.
    reset of ran_tile            no leaf or hub request, response or credit is sent, and none is taken, until all
-                                of the tile is out of reset. Then ``hub_req_credit`` pulses 8 times in 8
-                                consecutive cycles.
+                                of the tile is out of reset. If R1 is the first edge that samples ``core_rst_n``
+                                high, ``hub_req_credit`` pulses in the 8 consecutive cycles after edge R4.
    ============================ ================================================================================
 
 Where requests meet

@@ -190,10 +190,14 @@ Leaf credits
    after reset: the maximum that software writes gives the first credits.
 
 Request slot reservation
-   A READ or CFG_READ for a mid router leaves the root router only when that mid router has a free response
-   entry. The entry is reserved when the read is loaded into the leaf output register and is free again in the
-   cycle in which its response moves to the select register. A response therefore never waits for space on its
-   way up, which keeps response return free of deadlock. A leaf sends no back pressure on responses.
+   A READ or CFG_READ for a mid router waits in that mid router's two-entry input buffer until one of its
+   response entries is free, or is freed in the same cycle. The entry is reserved when the read is loaded into
+   the leaf output register, or accepted for a local answer, and is free again in the cycle in which its response
+   moves to the select register. No leaf gets a read without a reserved entry, so a response never waits for
+   space on its way up and response return is free of deadlock. A leaf sends no back pressure on responses, and a
+   leaf response that arrives while no read of that leaf is waiting is ignored. The root router checks only for
+   space in the mid router's input buffer. Counting entries at the root would keep each entry busy for 5 or more
+   cycles and cost the one-response-per-cycle rate.
 
 Hub to tile request credits
    The root router's input FIFO holds 8 requests. The hub keeps one credit counter per tile, reset to zero. Each
@@ -202,9 +206,10 @@ Hub to tile request credits
 
 Tile to hub response credits
    The tile keeps one response credit counter, reset to zero, of at most 15 credits. Each pulse on
-   ``hub_rsp_credit`` returns one. The hub's response FIFO for each tile holds 4 responses. The hub sends its 4
-   initial pulses only after the tile's first request credit has arrived, because a tile ignores its inputs until
-   all of it is out of reset. A tile bench may give any count from 1 to 15.
+   ``hub_rsp_credit`` returns one, and more than 15 outstanding credits is a protocol error. The hub's response
+   FIFO for each tile holds 4 responses. The hub sends its 4 initial pulses in 4 consecutive cycles, starting 2
+   cycles after the tile's first request credit, because a tile ignores its inputs until all of it is out of
+   reset. A tile bench may give any count from 1 to 15.
 
 Ordering
 --------
@@ -235,23 +240,38 @@ The rules are:
 * A READ of a group that is not held is issued at once and may pass held writes of other groups.
 * A BROADCAST, every CFG_WRITE and a BIST start wait until every earlier request has left the lookup pipeline and
   updated the tag, data and valid bits. They then evict every valid entry and are issued after the evictions.
-* An entry that has not been written for 64 core cycles is evicted in a free issue slot. An entry can be evicted
-  this way from 32 cycles after its last write.
+* An entry that has not been written for 64 core cycles is evicted. Each entry has an age that advances every 32
+  cycles, so an entry becomes eligible 33 to 64 cycles after its last write. Eligible entries are evicted ahead
+  of new lookups, taking turns with them so that neither waits for ever.
 * An eviction issues the valid registers of the entry as separate WRITE requests, the even register first.
 
 Every lookup compares its index with the tag writes still in the pipeline. The tag is read in the cycle of the
 lookup and written two cycles later, and a lookup whose index matches a pending tag write stalls until that write
-has landed. A WRITE that is not combined reaches its leaf within 128 core cycles of leaving the request FIFO when
-its tile takes requests.
+has landed. The lookup stage holds one request at a time, so a new lookup waits for the previous one whatever its
+index, which meets this rule with the fewest comparators. A lone held WRITE reaches its leaf within 128 core cycles
+of leaving the request FIFO when its tile takes requests. A full buffer that ages out at once takes about 3 to 5
+cycles an entry.
+
+The hub takes a READ every 2 cycles, a WRITE that combines every 2 cycles and a WRITE that allocates an entry
+every 3 cycles. Broadcasts, configuration packets and hub answers pass at one per cycle. An eviction issues at most
+one word every 3 cycles. A CFG_READ of a tile register does not touch the buffer. Tags and the tile number are
+assigned when a request is taken from the request FIFO, and at 256 outstanding reads every request waits.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-A CFG_WRITE to a hub range or a BIST start also waits until no request is left in the hub's issue registers, so
-that no request is routed by a mixture of the old and the new map. A BIST start also waits until no read is
-outstanding. Tile configuration packets travel in order with the tile's other requests. A tile register change
-takes effect when the packet reaches the unit that holds the register, so the requests ahead of it use the old
-map and those behind it the new one.
+A CFG_WRITE to a hub range or a BIST start also waits until no request is left in the write-combine output
+register or the tile port registers, so that no request is routed by a mixture of the old and the new map. The
+hub takes no new request while such a write waits, so later requests are decoded by the new map. A BIST start
+also waits until no read is outstanding. A broadcast, a hub range write and a BIST start wait for as long as any
+tile gives no request credit.
+
+Tile configuration packets travel in order with the tile's other requests. A tile register change takes effect
+when the packet reaches the unit that holds the register, so the requests ahead of it use the old map and those
+behind it the new one. ``MID_RANGE_A`` and ``MID_RANGE_B`` change when the packet enters the root router's
+decode register. ``LEAF_RANGE_l`` changes when it enters the mid router's input buffer, where a CFG_READ of it
+also takes its value. ``LEAF_CREDIT_l`` changes when the packet leaves that buffer. The root router decodes tile
+configuration packets by tile address bits 7:0 alone.
 
 Memory BIST
 -----------
@@ -279,16 +299,26 @@ Only the two asynchronous FIFOs cross between the clocks, with Gray-coded pointe
 (``ran_sync``). ``core_rst_n`` and ``host_rst_n`` are asynchronous active-low inputs of ``ran_top``. Each is
 synchronized in its own domain and into the other domain, and all flip-flops use synchronous reset.
 
-* While either domain is in reset, ``host_req_ready`` is low and no response is sent. A side of a FIFO clears its
-  pointers only after the other side has acknowledged the reset through the synchronizers. ``host_req_ready``
-  rises once both domains are out of reset and both FIFOs are empty.
+* Both resets must be asserted together at power-up with both clocks running, and every reset pulse must last at
+  least 4 ``host_clk`` cycles.
+* Each side of the FIFOs steps through four Gray-coded states: run, stop, clear and ready. A side stops on its own
+  reset, on the other domain's reset synchronized into it, or when it sees the other side stop. It clears its
+  pointers only once the other side shows stop or clear, and runs again only once the other side shows ready or
+  run. ``host_req_ready`` is low from the stop and rises one ``host_clk`` cycle after the host side runs again, and
+  a request already offered is taken at that edge.
 * A core reset alone discards all core-side state, the held writes and the requests still in the request FIFO.
-  The host side answers every read that it still counts as outstanding with RESET_ERROR and zero data, in order.
-  Posted writes that were accepted before the reset may or may not have reached their leaves.
+  The host side answers every read that it still counts as outstanding with RESET_ERROR and zero data, in order,
+  once both sides run again and before any other response. A read is outstanding from its acceptance at the host
+  port until its response is loaded into the host response register. A response already offered when the reset
+  is seen stays offered until it is taken. Posted writes accepted before the reset may or may not have reached
+  their leaves.
 * A host reset alone clears the host side and both FIFOs. The core side completes the requests that it had taken,
-  so their writes still reach the leaves, and discards the responses of every read taken before the reset.
-* The hub drives each tile's ``core_rst_n`` from a register. The tile pipelines it inside and ignores its leaf
-  and hub inputs until all of it is out of reset. Leaves are reset with the chip's ``core_rst_n`` and discard
+  so their writes still reach the leaves, and discards the responses of every read that it took from the request
+  FIFO before the reset reached it.
+* The hub drives each tile's ``core_rst_n`` from a register. Every unit of the tile enters reset at the first
+  edge that samples ``core_rst_n`` low, and the tile's port valids are low from that edge. All units leave reset
+  together. If R1 is the first edge that samples ``core_rst_n`` high, the first ``hub_req_credit`` pulse comes in
+  the cycle after edge R4. The tile ignores its leaf and hub inputs until then. Leaves are reset with the chip's ``core_rst_n`` and discard
   their requests, responses and credits across the reset.
 * After a reset all ranges are disabled, all leaf credit maximums and counters are zero, and the drop counters
   are zero.
@@ -322,7 +352,8 @@ Units
    ``ran_rob``           reorder buffer ``u_rob`` with valid and status bits in flip-flops
    ``ran_mbist``         March C- over the five SRAMs
    ``ran_hub``           the hub, all of the above
-   ``ran_root_router``   input FIFO, root registers, mid router select, response merge
+   ``ran_root_router``   input FIFO, root registers, mid router select, response merge of mid router A,
+                         mid router B and its own answers in round robin
    ``ran_mid_router``    leaf output registers, credits, response entries, in-order return
    ``ran_tile``          root router, two mid routers, transport stages for mid router B
    ``ran_sram_*``        SRAM wrappers with the BIST port
