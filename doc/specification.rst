@@ -364,17 +364,18 @@ Units
 Response path and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A response is registered at these points in the tile: the response entry, written straight from the leaf port
-(1), the mid router's select register (2), the root merge register (3) and the hub port output register (4). Mid
-router B lies about 125 um from the root and has one transport stage each way, which adds a fifth register on its
-responses. The latency from a response at a leaf port to the response at the hub port is therefore 4 cycles for
-leaves 0 to 3 and 5 for leaves 4 to 7, within the specification's limit of 7.
+A response passes these registers in the tile: the response entry, written straight from the leaf port, the mid
+router's select stage, the root merge register and the hub port output register. Mid router B lies about 125 um
+from the root and has one transport stage each way, which adds a register on its responses. The latency is counted
+from the cycle in which a response is valid at the leaf port to the cycle in which it is valid at the hub port. It
+is 3 cycles for leaves 0 to 3 and 4 for leaves 4 to 7, within the specification's limit of 7. A request takes 5
+cycles from the hub port to a leaf of mid router A and 6 to one of mid router B.
 
 The in-order selection in the mid router takes one cycle. The head of the ordering queue names the response entry
 of the oldest read. When that entry is filled, it moves to the select register, the queue advances and the entry
 is free again in the same cycle, so a new read can reserve it.
 
-With the testbench leaf, which answers one cycle after it takes a request, an entry is busy for 4 cycles. With
+The testbench leaf answers a request taken at edge *n* at edge *n* + 1. With it, an entry is busy for 4 cycles. With
 ``MID_RSP_ENTRIES`` = 4 one mid router returns one response per cycle for any mix of its leaves. With 2 entries it
 returns one every two cycles. ``MID_RSP_ENTRIES`` is legal from 2 to 8.
 
