@@ -187,7 +187,9 @@ Leaf credits
    on ``leaf_req_credit`` returns one. A write to ``LEAF_CREDIT_l`` changes the counter by the difference between
    the new and the old maximum, so requests already at the leaf are still counted. The counter can go negative
    this way, and the leaf then gets nothing until enough credits return. Leaves send no credit pulses of their own
-   after reset: the maximum that software writes gives the first credits.
+   after reset: the maximum that software writes gives the first credits. A request waits for its credit at the
+   head of the mid router's input buffer and is loaded into the leaf output register only with a credit, so a
+   credit write queued behind it never changes the count it waits on.
 
 Request slot reservation
    A READ or CFG_READ for a mid router waits in that mid router's two-entry input buffer until one of its
@@ -247,8 +249,11 @@ The rules are:
 
 Every lookup compares its index with the tag writes still in the pipeline. The tag is read in the cycle of the
 lookup and written two cycles later, and a lookup whose index matches a pending tag write stalls until that write
-has landed. The lookup stage holds one request at a time, so a new lookup waits for the previous one whatever its
-index, which meets this rule with the fewest comparators. A lone held WRITE reaches its leaf within 128 core cycles
+has landed. Every operation between its lookup and its update counts for this compare: a WRITE, a READ that
+evicts, and every eviction, idle evictions included. The lookup stage holds one operation at a time, so a new
+lookup waits for the previous one whatever its index, which meets this rule with the fewest comparators. The tag
+SRAM is written only when a WRITE takes an entry for a new group, and no lookup reads an SRAM in a cycle in which
+the update stage writes one. A lone held WRITE reaches its leaf within 128 core cycles
 of leaving the request FIFO when its tile takes requests. A full buffer that ages out at once takes about 3 to 5
 cycles an entry.
 
@@ -299,8 +304,12 @@ Only the two asynchronous FIFOs cross between the clocks, with Gray-coded pointe
 (``ran_sync``). ``core_rst_n`` and ``host_rst_n`` are asynchronous active-low inputs of ``ran_top``. Each is
 synchronized in its own domain and into the other domain, and all flip-flops use synchronous reset.
 
-* Both resets must be asserted together at power-up with both clocks running, and every reset pulse must last at
-  least 4 ``host_clk`` cycles.
+* Both resets must be asserted together at power-up with both clocks running. ``host_rst_n`` must stay low for at
+  least 4 ``host_clk`` cycles and ``core_rst_n`` for at least 16 ``core_clk`` cycles. The 16 cycles cover the
+  synchronizer and the hub's tile reset register, the tile's reset stages and the registers on its credit and
+  response outputs, so that no tile leaves reset before the hub and the leaves have seen it, and no stale credit or
+  response reaches a hub or leaf that has already left reset. The hub ignores ``hub_req_credit`` and tile responses
+  while it is in reset.
 * Each side of the FIFOs steps through four Gray-coded states: run, stop, clear and ready. A side stops on its own
   reset, on the other domain's reset synchronized into it, or when it sees the other side stop. It clears its
   pointers only once the other side shows stop or clear, and runs again only once the other side shows ready or
@@ -312,9 +321,10 @@ synchronized in its own domain and into the other domain, and all flip-flops use
   port until its response is loaded into the host response register. A response already offered when the reset
   is seen stays offered until it is taken. Posted writes accepted before the reset may or may not have reached
   their leaves.
-* A host reset alone clears the host side and both FIFOs. The core side completes the requests that it had taken,
-  so their writes still reach the leaves, and discards the responses of every read that it took from the request
-  FIFO before the reset reached it.
+* A host reset alone clears the host side and both FIFOs. From the cycle in which the core side sees the reset it
+  takes no further request from the request FIFO. It completes the requests that it had taken, so their writes
+  still reach the leaves, and discards the responses of every read that it took before. A write still in the
+  request FIFO may or may not reach its leaf.
 * The hub drives each tile's ``core_rst_n`` from a register. Every unit of the tile enters reset at the first
   edge that samples ``core_rst_n`` low, and the tile's port valids are low from that edge. All units leave reset
   together. If R1 is the first edge that samples ``core_rst_n`` high, the first ``hub_req_credit`` pulse comes in
