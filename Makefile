@@ -42,4 +42,4 @@ signoff-function:
 clean:
 	rm -rf $(BUILD)/*
 
-include $(wildcard flow/ran_tile.mk flow/ran_top.mk)
+include $(wildcard flow/ran_tile.mk flow/ran_top.mk tests/xcheck/xcheck.mk)

@@ -1,0 +1,6 @@
+# Four-state reset check
+
+.PHONY: xcheck
+
+xcheck:
+	tests/xcheck/run.sh
