@@ -1,0 +1,58 @@
+# Tile constraints, functional mode
+
+# Clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+# Timing views for the top are written without the clock's driver, which would count into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+set_load 5 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers once the tree is built
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Hub port inputs
+set hub_inputs [get_ports {hub_req_valid hub_req_data[*] hub_rsp_credit}]
+set_input_delay {*}$outside -max 450 $hub_inputs
+set_input_delay {*}$outside -min 0 $hub_inputs
+
+# Hub port outputs
+set hub_outputs [get_ports {hub_req_credit hub_rsp_valid hub_rsp_data[*]}]
+set_output_delay {*}$outside -max 450 $hub_outputs
+set_output_delay {*}$outside -min 0 $hub_outputs
+
+# Reset from the hub's tile reset register
+set_input_delay {*}$outside -max 450 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+
+# Leaf request ports
+set leaf_outputs [get_ports {leaf_req_valid[*] leaf_req_data[*]}]
+set_output_delay {*}$outside -max 400 $leaf_outputs
+set_output_delay {*}$outside -min 0 $leaf_outputs
+set_input_delay {*}$outside -max 400 [get_ports {leaf_req_credit[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {leaf_req_credit[*]}]
+
+# Leaf response ports
+set leaf_inputs [get_ports {leaf_rsp_valid[*] leaf_rsp_data[*]}]
+set_input_delay {*}$outside -max 400 $leaf_inputs
+set_input_delay {*}$outside -min 0 $leaf_inputs
+
+# Scan ports
+# The scan enable and the chains are timed at the functional clock here, so that the flow
+# repairs hold on the shift paths and the enable reaches every flop within one cycle.
+set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

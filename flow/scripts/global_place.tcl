@@ -1,0 +1,11 @@
+# Global placement
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage
+
+# Keep none of the placer's trial repairs, which chain buffers on the scan enable
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
+
+report_cell_figures global_place
+
+save_stage

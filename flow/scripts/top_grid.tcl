@@ -1,0 +1,79 @@
+# Top power grid
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and hub straps
+# The hub column and the channel rows get the tile's own grid on M1, M2, M5 and M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over the whole die
+# They join the tiles' M6 straps and the hub's M6 straps, with VDD and VSS evenly interleaved.
+set m7_pitch 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.43
+
+# Bump array centered on the die
+# Bumps sit on a 50 um grid, VDD and VSS alternating in both directions. The array's corner is kept in the
+# database, where the bump script finds it.
+set die [[block] getDieArea]
+set bump_pitch $::env(BUMP_PITCH)
+set bump_pad $::env(BUMP_PAD)
+foreach axis {x y} size [list [microns [$die dx]] [microns [$die dy]]] {
+  set count [expr {int(($size - $bump_pad) / $bump_pitch) + 1}]
+  set first($axis) [expr {round(($size - ($count - 1) * $bump_pitch) / 2 * 10) / 10.0}]
+  odb::dbDoubleProperty_create [block] bump_first_$axis $first($axis)
+  odb::dbIntProperty_create [block] bump_count_$axis $count
+  puts [format "Bumps: %d along %s from %.1f um" $count $axis $first($axis)]
+}
+
+# M8 and M9 mesh under the bumps
+# Each 10 um of the mesh holds one VDD and one VSS strap, with VDD 2.5 um before and VSS 2.5 um after every
+# bump center, so that every bump has straps of its own net under its pad. A stripe's offset is its first
+# strap's center, counted from the core's corner.
+set core [[block] getCoreArea]
+set mesh_pitch 10.0
+set mesh_width 1.6
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
+  -offset [expr {fmod($first(y) - 2.5 - [microns [$core yMin]] + $mesh_pitch, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
+  -offset [expr {fmod($first(x) - 2.5 - [microns [$core xMin]] + $mesh_pitch, $mesh_pitch)}]
+
+# Vias
+# The default via arrays break the deck's cut spacing between M6 and M7 and between M8 and M9, so both get an
+# explicit cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles
+# A tile's supply pins are its M6 straps, which the M7 straps cross.
+define_pdn_grid -name tiles -macro -cells ran_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMs
+# The SRAMs' supply pins are M4 rails, which the hub's M5 straps cross.
+define_pdn_grid -name srams -macro -cells {fakeram7_128x64 fakeram7_256x32 fakeram_256x64} -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# Every supply pin is on the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage
