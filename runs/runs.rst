@@ -1,0 +1,54 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and the specification's uncertainty, ideal clocks and placement parasitics unless the row says otherwise.
+Hold is at the same corner until the clock tree is built. Overflow and DRC counts start at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - tile-01
+     - ran_tile, 4 entries
+     - detailed placement
+     - -1,525
+     - -2,911,000
+     - n/a
+     - n/a
+     - n/a
+     - 21,817
+     - n/a
+     - :doc:`tile_01_scan_enable`
+   * - tile-02
+     - ran_tile, 4 entries
+     - detailed placement
+     - +18.4
+     - 0
+     - +8.7
+     - n/a
+     - n/a
+     - 18,673
+     - 3,084.2
+     - :doc:`tile_01_scan_enable`
+   * - tile-03
+     - ran_tile, 8 entries
+     - detailed placement
+     - +19.5
+     - 0
+     - +8.0
+     - n/a
+     - n/a
+     - 23,089
+     - 3,794.8
+     - :doc:`tile_03_entries`
