@@ -21,8 +21,8 @@ module ran_tile_tester
   output logic [607:0] leaf_rsp_data
 );
 
-  // Outputs may still move for this many cycles after core_rst_n falls, since the tile pipelines its reset.
-  localparam int RESET_GRACE = 4;
+  // The first hub request credit comes 3 cycles after the first edge that samples core_rst_n high
+  localparam int FIRST_CREDIT_DELAY = 3;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int MAX_ERRORS = 20;
 
@@ -105,7 +105,6 @@ module ran_tile_tester
   longint        first_credit_cycle;
   longint        first_send_cycle;
   int            credit_delay;
-  int            reset_active_cycles;
 
   // Data hold between transfers
   bit            hub_rsp_seen;
@@ -133,7 +132,7 @@ module ran_tile_tester
   int            leaf_delay[8];
   int            leaf_stall[8];
 
-  // Leaf models and the reset-time input noise that overrides them
+  // Leaf models, the reset-time input noise that overrides them, and stray responses
   logic [7:0]    model_credit;
   logic [7:0]    model_rsp_valid;
   logic [607:0]  model_rsp_data;
@@ -141,10 +140,20 @@ module ran_tile_tester
   logic [7:0]    noise_credit;
   logic [7:0]    noise_rsp_valid;
   logic [607:0]  noise_rsp_data;
+  logic [7:0]    stray_valid;
+  logic [607:0]  stray_data;
+  int            stray_percent;
+  int            stray_total;
+  int            reads_at_leaf[8];
+  ran_random     stray_generator;
 
   assign leaf_req_credit = noise ? noise_credit : model_credit;
-  assign leaf_rsp_valid = noise ? noise_rsp_valid : model_rsp_valid;
-  assign leaf_rsp_data = noise ? noise_rsp_data : model_rsp_data;
+  assign leaf_rsp_valid = noise ? noise_rsp_valid : (model_rsp_valid | stray_valid);
+
+  for (genvar l = 0; l < 8; l++) begin : g_leaf_response
+    assign leaf_rsp_data[l*76 +: 76] = noise ? noise_rsp_data[l*76 +: 76] :
+                                       (stray_valid[l] ? stray_data[l*76 +: 76] : model_rsp_data[l*76 +: 76]);
+  end
 
   for (genvar l = 0; l < 8; l++) begin : g_leaf
     ran_leaf_model #(
@@ -254,6 +263,7 @@ module ran_tile_tester
     leaf_rsp_cycle.delete();
     leaf_rsp_leaf.delete();
     foreach (occupancy[l]) occupancy[l] = 0;
+    foreach (reads_at_leaf[l]) reads_at_leaf[l] = 0;
     pending.delete();
     request_credits = 0;
     response_credits = 0;
@@ -300,18 +310,14 @@ module ran_tile_tester
     end
   endfunction
 
-  // Reset window: noise on every input, quiet outputs after the grace cycles
+  // Reset window: noise on every input, port valids low from the first edge that samples core_rst_n low
   task automatic step_reset();
     if (verbose && reset_low_cycles == 0) $display("cycle %0d: core_rst_n low", cycle);
     if (reset_low_cycles == 0) clear_state();
     reset_low_cycles++;
-    if (reset_low_cycles > RESET_GRACE) begin
-      if (hub_req_credit !== 1'b0 || hub_rsp_valid !== 1'b0 || leaf_req_valid !== 8'h00)
-        fail($sformatf("output active in reset cycle %0d: hub_req_credit %b hub_rsp_valid %b leaf_req_valid %b",
-                       reset_low_cycles, hub_req_credit, hub_rsp_valid, leaf_req_valid));
-    end else if (hub_req_credit === 1'b1 || hub_rsp_valid === 1'b1 || leaf_req_valid !== 8'h00) begin
-      reset_active_cycles = reset_low_cycles > reset_active_cycles ? reset_low_cycles : reset_active_cycles;
-    end
+    if (hub_req_credit !== 1'b0 || hub_rsp_valid !== 1'b0 || leaf_req_valid !== 8'h00)
+      fail($sformatf("output active in reset cycle %0d: hub_req_credit %b hub_rsp_valid %b leaf_req_valid %b",
+                     reset_low_cycles, hub_req_credit, hub_rsp_valid, leaf_req_valid));
   endtask
 
   // Hub request credits
@@ -333,6 +339,9 @@ module ran_tile_tester
         first_credit_cycle = cycle;
         credit_delay = int'(cycle - release_cycle);
         credit_pulses_due += response_grant;
+        if (credit_delay != FIRST_CREDIT_DELAY)
+          fail($sformatf("first hub request credit %0d cycles after release, specified %0d", credit_delay,
+                         FIRST_CREDIT_DELAY));
       end
       initial_credit_count++;
       if (initial_credit_count == HUB_REQUEST_CREDITS) initial_credits_done = 1'b1;
@@ -424,6 +433,7 @@ module ran_tile_tester
         leaf_last[l] = request;
         leaf_seen[l] = 1'b1;
         deliveries[l]++;
+        if (request.opcode == OPCODE_READ) reads_at_leaf[l]++;
         if (expected_leaf[l].size() == 0) begin
           fail($sformatf("unexpected request at leaf %0d: %s", l, tile_request_text(request)));
         end else begin
@@ -451,9 +461,11 @@ module ran_tile_tester
         end
       end
 
-      if (!noise && leaf_rsp_valid[l]) begin
-        leaf_rsp_cycle[int'(leaf_rsp_data[l*76 + 64 +: 8])] = cycle;
-        leaf_rsp_leaf[int'(leaf_rsp_data[l*76 + 64 +: 8])] = l;
+      // Stray responses are left out here
+      if (!noise && model_rsp_valid[l]) begin
+        reads_at_leaf[l]--;
+        leaf_rsp_cycle[int'(model_rsp_data[l*76 + 64 +: 8])] = cycle;
+        leaf_rsp_leaf[int'(model_rsp_data[l*76 + 64 +: 8])] = l;
         if (virus_reads_busy && !virus_open) begin
           virus_open = 1'b1;
           virus_start_cycle = cycle;
@@ -502,16 +514,33 @@ module ran_tile_tester
     expect_outcome(request);
   endtask
 
-  // Drive noise on every input
-  task automatic drive_noise();
+  // Drive noise on every input, with every valid and credit high at the last edge the tile must ignore
+  task automatic drive_noise(bit last);
     noise <= 1'b1;
-    noise_credit <= 8'(generator.next());
-    noise_rsp_valid <= 8'(generator.next());
+    stray_valid <= '0;
+    noise_credit <= last ? 8'hFF : 8'(generator.next());
+    noise_rsp_valid <= last ? 8'hFF : 8'(generator.next());
     noise_rsp_data <= {generator.next(), generator.next(), generator.next(), generator.next(), generator.next(),
                          generator.next(), generator.next(), generator.next(), generator.next(), generator.next()};
-    hub_req_valid <= generator.next() % 2;
+    hub_req_valid <= last ? 1'b1 : 1'(generator.next() % 2);
     hub_req_data <= {generator.next(), generator.next()};
-    hub_rsp_credit <= generator.next() % 2;
+    hub_rsp_credit <= last ? 1'b1 : 1'(generator.next() % 2);
+  endtask
+
+  // Answer from a leaf that has no read waiting, which the tile must ignore
+  task automatic drive_stray();
+    tile_response_t response;
+    stray_valid <= '0;
+    if (stray_percent == 0) return;
+    for (int l = 0; l < 8; l++)
+      if (reads_at_leaf[l] == 0 && stray_generator.chance(stray_percent)) begin
+        response = make_tile_response(KIND_READ, STATUS_OKAY, 8'(next_tag - stray_generator.range(1, 4)),
+                                      stray_generator.next());
+        stray_valid[l] <= 1'b1;
+        stray_data[l*76 +: 76] <= response;
+        stray_total++;
+        if (verbose) $display("cycle %0d: leaf %0d sends stray %s", cycle, l, tile_response_text(response));
+      end
   endtask
 
   // One cycle of the testbench, at the falling edge
@@ -536,16 +565,17 @@ module ran_tile_tester
       if (reset_remaining > 0) begin
         reset_remaining--;
         core_rst_n <= 1'b0;
-        drive_noise();
+        drive_noise(reset_remaining == 0 && noise_extension == 0);
       end else if (extension_left > 0) begin
         extension_left--;
         core_rst_n <= 1'b1;
-        drive_noise();
+        drive_noise(extension_left == 0);
       end else begin
         core_rst_n <= 1'b1;
         noise <= 1'b0;
         return_response_credits();
         drive_request();
+        drive_stray();
       end
     end
     ->stepped;
@@ -626,6 +656,21 @@ module ran_tile_tester
   task automatic reset_tile(int low_cycles = 16);
     start_reset(low_cycles);
     finish_reset();
+  endtask
+
+  // Give every leaf one credit and hold it: each gets exactly one of two writes
+  task automatic check_single_credit();
+    configure_standard(1);
+    wait_idle();
+    leaf_hold <= '1;
+    foreach (deliveries[l]) deliveries[l] = 0;
+    for (int i = 0; i < 2; i++)
+      for (int l = 0; l < 8; l++) write(l, 8 + i, 64'h100 * l + i);
+    wait_cycles(40);
+    foreach (deliveries[l])
+      if (deliveries[l] != 1) fail($sformatf("leaf %0d with one credit got %0d requests while held", l, deliveries[l]));
+    leaf_hold <= '0;
+    wait_idle();
   endtask
 
   // Leaf register traffic for the reset and random runs
@@ -785,8 +830,8 @@ module ran_tile_tester
     $display("first hub request credit %0d cycles after release", credit_delay);
     wait_idle();
 
-    // Noise on the inputs until one cycle before the tile can take a request
-    noise_extension = credit_delay - 1;
+    // Noise on the inputs up to the last edge before all of the tile is out of reset
+    noise_extension = FIRST_CREDIT_DELAY;
 
     for (int round = 0; round < 4; round++) begin
       $display("reset %0d cycles long in mid-traffic", low_cycles[round]);
@@ -822,18 +867,52 @@ module ran_tile_tester
       for (int l = 0; l < 8; l++) read(l, generator.range(0, 7), generator.range(0, 31));
       wait_idle();
 
-      // One credit each: a held leaf gets exactly one request
-      leaf_hold[3] <= 1'b1;
-      deliveries[3] = 0;
-      write(3, 0, 64'h33);
-      write(3, 1, 64'h34);
-      wait_cycles(40);
-      if (deliveries[3] != 1) fail($sformatf("leaf 3 with one credit got %0d requests while held", deliveries[3]));
-      leaf_hold[3] <= 1'b0;
-      wait_idle();
+      check_single_credit();
       foreach (leaf_stall[l]) leaf_stall[l] = 0;
     end
-    $display("outputs moved for up to %0d cycles after core_rst_n fell", reset_active_cycles);
+
+    // Reset for the minimum 16 cycles at each point of a read's way down and back, with credits in flight
+    foreach (leaf_delay[l]) leaf_delay[l] = 1;
+    for (int phase = 0; phase < 14; phase++) begin
+      configure_standard(1);
+      wait_idle();
+      write(1, 0, 64'h1111);
+      write(5, 0, 64'h5555);
+      read(0, 0);
+      read(4, 0);
+      while (pending.size() != 0) next_cycle();
+      wait_cycles(phase);
+      $display("reset 16 cycles long %0d cycles after the last read, %0d reads in flight", phase, expected_rsp.size());
+      start_reset(16);
+      finish_reset();
+      check_single_credit();
+      read(0, 0);
+      read(4, 0);
+      read(1, 0);
+      read(5, 0);
+      random_traffic(40, 50, 5);
+      wait_idle();
+    end
+
+    // Reset for one and two cycles while writes stream into the mid routers
+    foreach (leaf_delay[l]) leaf_delay[l] = 0;
+    for (int round = 0; round < 12; round++) begin
+      int first_leaf;
+      int leaf_count;
+      first_leaf = round % 3 == 2 ? 4 : 0;
+      leaf_count = round % 3 == 0 ? 8 : 4;
+      configure_standard(15);
+      wait_idle();
+      for (int i = 0; i < 64; i++) write(first_leaf + i % leaf_count, i % 8, 64'(i));
+      wait_cycles(20 + (round / 3) % 2);
+      if (pending.size() == 0) fail("request stream ended before the reset");
+      $display("reset %0d cycles long while writes stream to leaves %0d to %0d", 1 + round / 6, first_leaf,
+               first_leaf + leaf_count - 1);
+      start_reset(1 + round / 6);
+      finish_reset();
+      wait_idle();
+    end
+    check_single_credit();
   endtask
 
   // Leaf credit rewrites and hub credits
@@ -862,22 +941,76 @@ module ran_tile_tester
     leaf_hold[6] <= 1'b0;
     wait_idle();
 
-    // Lower the maximum below the requests held: the counter goes negative
-    cfg_write(TILE_LEAF_CREDIT + 1, 4);
-    wait_idle();
-    leaf_hold[1] <= 1'b1;
-    deliveries[1] = 0;
-    for (int i = 0; i < 4; i++) write(1, i, 64'h100 + i);
-    wait_deliveries(1, 4);
-    cfg_write(TILE_LEAF_CREDIT + 1, 1);
-    cfg_read(TILE_LEAF_CREDIT + 1);
-    write(1, 4, 64'h104);
-    read(1, 4);
-    read(0, 0);
-    wait_cycles(40);
-    if (deliveries[1] != 4) fail($sformatf("leaf 1 got %0d requests with a negative counter", deliveries[1]));
-    leaf_hold[1] <= 1'b0;
-    wait_idle();
+    // Lower the maximum below the requests held: the counter goes negative and the write behind waits.
+    // Each round puts one leaf of each mid router at the head of its input buffer.
+    for (int k = 0; k < 4; k++) begin
+      int pair[2];
+      pair = '{4 + k, k};
+      foreach (pair[i]) cfg_write(TILE_LEAF_CREDIT + pair[i], 4);
+      wait_idle();
+      foreach (pair[i]) begin
+        leaf_hold[pair[i]] <= 1'b1;
+        deliveries[pair[i]] = 0;
+      end
+      foreach (pair[i])
+        for (int j = 0; j < 4; j++) write(pair[i], j, 64'h100 * pair[i] + j);
+      foreach (pair[i]) wait_deliveries(pair[i], 4);
+      foreach (pair[i]) begin
+        cfg_write(TILE_LEAF_CREDIT + pair[i], k % 2 ? 3 : 1);
+        cfg_read(TILE_LEAF_CREDIT + pair[i]);
+      end
+      foreach (pair[i]) write(pair[i], 4, 64'h100 * pair[i] + 4);
+      foreach (pair[i]) read(pair[i], 4);
+      wait_cycles(40);
+      foreach (pair[i])
+        if (deliveries[pair[i]] != 4)
+          fail($sformatf("leaf %0d got %0d requests with a negative counter", pair[i], deliveries[pair[i]]));
+      leaf_hold <= '0;
+      wait_idle();
+    end
+
+    // Set the maximum to zero while a write waits for the leaf's only credit: the write goes once a credit returns
+    for (int k = 0; k < 2; k++) begin
+      int leaf;
+      int other;
+      leaf = k ? 6 : 0;
+      other = k ? 1 : 5;
+      cfg_write(TILE_LEAF_CREDIT + leaf, 1);
+      wait_idle();
+      leaf_hold[leaf] <= 1'b1;
+      deliveries[leaf] = 0;
+      read(leaf, 1);
+      wait_deliveries(leaf, 1);
+      write(leaf, 0, 64'h1111 * (leaf + 1));
+      cfg_write(TILE_LEAF_CREDIT + leaf, 0);
+      read(other, 0);
+      wait_cycles(50);
+      if (deliveries[leaf] != 1)
+        fail($sformatf("leaf %0d got %0d requests before its credit returned", leaf, deliveries[leaf]));
+      if (expected_rsp.size() != 1)
+        fail($sformatf("%0d reads outstanding behind a waiting write, expected 1", expected_rsp.size()));
+      leaf_hold[leaf] <= 1'b0;
+      wait_deliveries(leaf, 2, 100);
+
+      // Absent now, with the write's credit still to come
+      cfg_read(TILE_LEAF_CREDIT + leaf);
+      read(leaf, 0);
+      write(leaf, 2, 64'h22);
+      cfg_read(k ? TILE_MID_B_DROPS : TILE_MID_A_DROPS);
+      broadcast(9, 64'h9B9B);
+      wait_idle();
+
+      // Present again: the written value is there and one credit is free
+      cfg_write(TILE_LEAF_CREDIT + leaf, 1);
+      leaf_hold[leaf] <= 1'b1;
+      deliveries[leaf] = 0;
+      read(leaf, 0);
+      read(leaf, 1);
+      wait_cycles(30);
+      if (deliveries[leaf] != 1) fail($sformatf("leaf %0d got %0d requests with one credit", leaf, deliveries[leaf]));
+      leaf_hold[leaf] <= 1'b0;
+      wait_idle();
+    end
 
     // Raise the maximum while held: new credits at once
     cfg_write(TILE_LEAF_CREDIT + 3, 1);
@@ -1044,6 +1177,28 @@ module ran_tile_tester
       cfg_write(TILE_LEAF_CREDIT + (mid ? 5 : 0), 2);
     end
 
+    // Send leaf responses with no read of that leaf waiting, also while other leaves hold reads
+    configure_standard(2);
+    stray_percent = 100;
+    wait_cycles(20);
+    for (int l = 0; l < 8; l++) read(l, 8);
+    wait_idle();
+    leaf_hold[1] <= 1'b1;
+    leaf_hold[6] <= 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      read(1, 9 + i);
+      read(6, 9 + i);
+    end
+    wait_cycles(40);
+    leaf_hold <= '0;
+    wait_idle();
+    stray_percent = 20;
+    random_traffic(300, 60, 5);
+    wait_idle();
+    stray_percent = 0;
+    $display("%0d stray leaf responses sent", stray_total);
+    if (stray_total == 0) fail("no stray leaf responses were sent");
+
     // Misses mixed with broadcasts, drops and unknown opcodes
     for (int mid = 0; mid < 2; mid++) begin
       read(mid ? 6 : 1, 5);
@@ -1120,6 +1275,7 @@ module ran_tile_tester
     drain_percent = generator.range(30, 100);
     $display("seed %0d: %0d response credits, hub drains %0d%%", seed, response_grant, drain_percent);
     reset_tile();
+    stray_percent = stray_generator.range(1, 5);
     for (int l = 0; l < 8; l++) begin
       leaf_delay[l] = generator.range(0, 4);
       leaf_stall[l] = generator.range(0, 40);
@@ -1198,6 +1354,11 @@ module ran_tile_tester
     noise_credit = '0;
     noise_rsp_valid = '0;
     noise_rsp_data = '0;
+    stray_valid = '0;
+    stray_data = '0;
+    stray_percent = 0;
+    stray_total = 0;
+    stray_generator = new(seed + 2000);
     leaf_hold = '0;
     foreach (leaf_delay[l]) leaf_delay[l] = 1;
     foreach (leaf_stall[l]) leaf_stall[l] = 0;
@@ -1226,7 +1387,6 @@ module ran_tile_tester
     first_credit_cycle = -1;
     first_send_cycle = -1;
     credit_delay = 0;
-    reset_active_cycles = 0;
     virus_armed = 1'b0;
     virus_open = 1'b0;
     virus_reads_busy = 1'b0;

@@ -53,7 +53,7 @@ for entries in 2 8; do
   fi
 
   # Function at this size; the workload run fills exactly 4 entries per mid router, so it stays out
-  for run in "+test=errors" "+test=credits" "+test=random +seed=3"; do
+  for run in "+test=errors" "+test=credits" "+test=reset" "+test=random +seed=3"; do
     echo "running $run at $entries entries"
     log=$build/$(echo "$run" | tr -c 'A-Za-z0-9=\n' '_' | sed 's/^_*//').log
     # shellcheck disable=SC2086
