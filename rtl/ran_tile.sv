@@ -1,7 +1,7 @@
 // Tile
 
 module ran_tile #(
-  parameter int MID_RSP_ENTRIES = 4
+  parameter int MID_RSP_ENTRIES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
