@@ -128,7 +128,7 @@ foreach domain $::env(SCAN_DOMAINS) {
     if {$old ne "NULL"} {
       remove_dead_drivers $old
     }
-    set buffer [odb::dbInst_create [block] $port_buffer "scan_output$chain"]
+    set buffer [odb::dbInst_create [block] $port_buffer "scan_out_buffer$chain"]
     [$buffer findITerm $buffer_input] connect $previous
     set port_net [odb::dbNet_create [block] "scan_output$chain"]
     [$buffer findITerm $buffer_output] connect $port_net

@@ -22,8 +22,8 @@ set tile_height [microns [$tile getHeight]]
 puts [format "Tile outline %.3f x %.3f um" $tile_width $tile_height]
 
 # Size the die from two stacks of four tiles and the hub column
-# The outer edges keep a few rows for the leaf port buffers. The width has a little slack because the tiles
-# are placed on the track grid.
+# The outer edges keep a few rows for the leaf port buffers, beyond the rows that the taps stage cuts around
+# each tile. The width has a little slack because the tiles are placed on the track grid.
 set site [[[ord::get_db] findMaster $platform(TAP_CELL_NAME)] getSite]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]

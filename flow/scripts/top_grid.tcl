@@ -72,6 +72,12 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# Give the mesh layers a resistance
+# The platform has none for M8 and M9, which stops the power grid analysis of later stages, so they get the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # Every supply pin is on the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
