@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all help lock bench bench-tile bench-top entries model signoff-function ci clean
+.PHONY: all help lock bench bench-tile bench-top entries model ci ci-function-tile ci-function-top ci-flow xcheck clean
 
 all: ran_tile-place ran_top-place
 
@@ -35,9 +35,23 @@ entries:
 model:
 	models/run.sh
 
-signoff-function:
-	signoff run signoff/ran_tile.toml --only lock,design,bench --out $(BUILD)/signoff/function_tile
-	signoff run signoff/ran_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+# Function checks of each level, with mutants and the tile's coverage
+ci-function-tile:
+	signoff run signoff/ran_tile.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(BUILD)/signoff/ci_function_tile
+
+ci-function-top:
+	signoff run signoff/ran_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_top
+
+# Tile flow through global placement with its checks, the top's synthesis beside it, then the top's early
+# sign-off with the placed tile's views
+ci-flow:
+	$(MAKE) --no-print-directory -j 2 ran_tile-ci ran_top-synth TILE_THREADS=$(THREADS) TOP_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory ran_tile-views TILE_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory ran_top-early TOP_EARLY_INPUT=$(BUILD)/ran_top/synth.v
+
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-tile ci-function-top ci-flow xcheck
+	@echo "ci: all checks passed"
 
 clean:
 	rm -rf $(BUILD)/*
