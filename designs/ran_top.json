@@ -43,7 +43,7 @@
       "tb/ran_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/model_*.txt"],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=combine",
@@ -55,7 +55,9 @@
       "+test=bist",
       "+test=workload",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=cases",
+      "+test=reset_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,14 +10,17 @@ module ran_top_host_driver (
 );
 
   logic [127:0] queue [$];
+  realtime      not_before [$];
   int           gap_percent;
   int           ready_percent;
   longint       taken;
+  realtime      taken_ns;
 
   initial begin
     gap_percent = 0;
     ready_percent = 100;
     taken = 0;
+    taken_ns = 0;
     host_req_valid = 1'b0;
     host_req_data = '0;
     host_rsp_ready = 1'b1;
@@ -25,6 +28,13 @@ module ran_top_host_driver (
 
   function automatic void send(logic [127:0] request);
     queue.push_back(request);
+    not_before.push_back(0);
+  endfunction
+
+  // Offer a request at the first host edge at or after a given time
+  function automatic void send_at(logic [127:0] request, realtime time_ns);
+    queue.push_back(request);
+    not_before.push_back(time_ns);
   endfunction
 
   function automatic int waiting();
@@ -38,13 +48,15 @@ module ran_top_host_driver (
     offered = host_req_valid;
     if (offered && host_req_ready) begin
       void'(queue.pop_front());
+      void'(not_before.pop_front());
       taken++;
+      taken_ns = $realtime;
       offered = 1'b0;
     end
 
     if (!host_rst_n) begin
       offered = 1'b0;
-    end else if (!offered && queue.size() != 0) begin
+    end else if (!offered && queue.size() != 0 && not_before[0] <= $realtime) begin
       offered = gap_percent == 0 || $urandom_range(99, 0) >= gap_percent;
     end
     host_req_valid <= offered;

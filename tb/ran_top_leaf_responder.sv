@@ -33,6 +33,7 @@ module ran_top_leaf_responder
   int      delay [LEAVES];
   int      delay_spread [LEAVES];
   bit      hold [LEAVES];
+  bit      credit_hold [LEAVES];
 
   // Counters for the bench
   int      leaf_count;
@@ -56,6 +57,7 @@ module ran_top_leaf_responder
       delay[i] = 1;
       delay_spread[i] = 0;
       hold[i] = 0;
+      credit_hold[i] = 0;
     end
   end
 
@@ -79,6 +81,17 @@ module ran_top_leaf_responder
     for (int i = 0; i < leaf_count; i++) begin
       hold[i] = value;
     end
+  endfunction
+
+  // Keep the credits of taken requests until released
+  function automatic void set_credit_hold_all(bit value);
+    for (int i = 0; i < leaf_count; i++) begin
+      credit_hold[i] = value;
+    end
+  endfunction
+
+  function automatic int requests_held(int leaf);
+    return outstanding[leaf];
   endfunction
 
   function automatic void set_capacity(int leaf, int buffers);
@@ -169,7 +182,7 @@ module ran_top_leaf_responder
           void'(write_frees[i].pop_front());
           credits_owed[i]++;
         end
-        if (credits_owed[i] > 0) begin
+        if (credits_owed[i] > 0 && !credit_hold[i]) begin
           credits_owed[i]--;
           outstanding[i]--;
           credit_next[i] = 1'b1;

@@ -138,6 +138,8 @@ module ran_top_tb;
 
   // Bench state
   string         test_name;
+  string         case_name;
+  longint        watchdog_ns;
   logic [47:0]   trace_key;
   bit            tracing;
   int            error_count;
@@ -186,6 +188,7 @@ module ran_top_tb;
   int            core_reset_host_edges;
   int            host_reset_host_edges;
   int            discard_countdown;
+  bit            leaves_quiet;
   realtime       host_reset_window_ns;
 
   // Port history for the hold checks
@@ -592,6 +595,9 @@ module ran_top_tb;
         leaf_range[tile][number - 'h10] = data & RANGE_MASK;
       end else if (number >= 'h20 && number < 'h28) begin
         leaf_credit[tile][number - 'h20] = data[3:0];
+        if (data[3:0] != 0) begin
+          leaves_quiet = 0;
+        end
       end
     end
   endfunction
@@ -950,6 +956,10 @@ module ran_top_tb;
         leaf_seen[i] = 0;
       end
     end else begin
+      if (leaves_quiet && leaf_req_valid != '0) begin
+        report_error("a leaf got a request after a core reset, before any leaf had a credit maximum again");
+        leaves_quiet = 0;
+      end
       for (int i = 0; i < leaf_count; i++) begin
         request = leaf_req_data[i*118 +: 118];
         if (leaf_req_valid[i]) begin
@@ -1076,6 +1086,7 @@ module ran_top_tb;
     #(0.37);
     core_rst_n = 1;
     core_in_reset = 0;
+    leaves_quiet = 1;
     tags_known = 1;
     model_in_step = 1;
     ready_seen_after_reset = 0;
@@ -1091,6 +1102,7 @@ module ran_top_tb;
     core_rst_n = 1;
     core_in_reset = 0;
     ready_seen_after_reset = 0;
+    leaves_quiet = 1;
   endtask
 
   task automatic host_reset_pulse(int cycles);
@@ -1405,6 +1417,8 @@ module ran_top_tb;
     end
     u_leaves.set_hold_all(0);
     drain("256 reads outstanding");
+
+    burst_responses("answers held in every leaf");
   endtask
 
   // Configure ranges with gaps and read and write on both sides of every edge
@@ -1682,6 +1696,8 @@ module ran_top_tb;
     cfg_write(tile_config_address(6, 'h23), 64'h4);
     u_leaves.set_capacity(8 * 6 + 3, 4);
     drain("credit restore");
+
+    check_leaf_credits();
   endtask
 
   task automatic test_broadcast();
@@ -2196,6 +2212,548 @@ module ran_top_tb;
     drain("random traffic");
   endtask
 
+  // Protocol model cases
+
+  // Lead times from the host port to the write-combine buffer input with an idle pipeline, and from core_rst_n
+  // to the hub's core reset
+  localparam real LOOKUP_LEAD_NS = 3.0;
+  localparam int  RESET_LEAD_CYCLES = 2;
+
+  // Reads that a tile takes for one leaf with a credit maximum of 1 while that leaf holds them: one per hub
+  // request credit, one each in the root head and decode registers, two in the mid router input buffer and
+  // one at the leaf
+  localparam int  TILE_READS_HELD = HUB_REQUEST_CREDITS + 5;
+
+  typedef struct {
+    int          cycle;
+    string       opcode;
+    logic [59:0] address;
+    logic [63:0] data;
+  } case_line_t;
+
+  // Read a number, hexadecimal after 0x and decimal otherwise
+  function automatic logic [63:0] parse_number(string text, ref bit ok);
+    logic [63:0] value;
+    bit          hex;
+    int          first;
+    byte         c;
+
+    value = '0;
+    hex = text.len() > 2 && text.substr(0, 1) == "0x";
+    first = hex ? 2 : 0;
+    ok = text.len() > first;
+    for (int i = first; i < text.len(); i++) begin
+      c = text.getc(i);
+      if (c >= "0" && c <= "9") begin
+        value = hex ? {value[59:0], 4'(c - "0")} : value * 10 + 64'(c - "0");
+      end else if (hex && c >= "a" && c <= "f") begin
+        value = {value[59:0], 4'(c - "a" + 10)};
+      end else if (hex && c >= "A" && c <= "F") begin
+        value = {value[59:0], 4'(c - "A" + 10)};
+      end else begin
+        ok = 0;
+      end
+    end
+    return value;
+  endfunction
+
+  // Read a case file: cycle, opcode, address and data on each line, comments after #
+  function automatic void load_case(string name, ref case_line_t lines [$]);
+    int          file;
+    int          fields;
+    int          number;
+    string       path;
+    string       text;
+    string       opcode;
+    string       address_text;
+    string       data_text;
+    bit          address_ok;
+    bit          data_ok;
+    case_line_t  line;
+
+    lines.delete();
+    path = {"tests/cases/", name, ".txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_error($sformatf("cannot read %s", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(text, file) != 0) begin
+      number++;
+      if (text.getc(0) == "#") begin
+        continue;
+      end
+      fields = $sscanf(text, "%d %s %s %s", line.cycle, opcode, address_text, data_text);
+      if (fields <= 0) begin
+        continue;
+      end
+      line.opcode = opcode;
+      line.address = 60'(parse_number(address_text, address_ok));
+      line.data = parse_number(data_text, data_ok);
+      if (fields != 4 || !address_ok || !data_ok) begin
+        report_error($sformatf("%s line %0d is not understood: %s", path, number, text));
+      end
+      lines.push_back(line);
+    end
+    $fclose(file);
+    if (lines.size() == 0) begin
+      report_error($sformatf("%s holds no requests", path));
+    end
+  endfunction
+
+  // Find a line by its opcode, counting from a given line
+  function automatic int find_line(case_line_t lines [$], string opcode, int occurrence, int first = 0);
+    int seen;
+    seen = 0;
+    foreach (lines[i]) begin
+      if (i >= first && lines[i].opcode == opcode) begin
+        if (seen == occurrence) begin
+          return i;
+        end
+        seen++;
+      end
+    end
+    report_error($sformatf("case %s has no %s number %0d", case_name, opcode, occurrence + 1));
+    return 0;
+  endfunction
+
+  function automatic logic [3:0] case_opcode(string name);
+    case (name)
+      "READ": return OPCODE_READ;
+      "WRITE": return OPCODE_WRITE;
+      "BROADCAST": return OPCODE_BROADCAST;
+      "CFG_READ": return OPCODE_CFG_READ;
+      "CFG_WRITE": return OPCODE_CFG_WRITE;
+      default: report_error($sformatf("case %s has an unknown opcode %s", case_name, name));
+    endcase
+    return 4'd0;
+  endfunction
+
+  task automatic wait_until(realtime time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // Hold core_rst_n low for a whole number of core cycles, starting between two edges
+  task automatic core_reset_for(int cycles);
+    $display("[%s] core reset alone at %0.1f ns for %0d core cycles", test_name, $realtime, cycles);
+    core_rst_n = 0;
+    core_reset_begin();
+    #(cycles * core_period_ns);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    ready_seen_after_reset = 0;
+    leaves_quiet = 1;
+  endtask
+
+  // Reset, then give every leaf the single buffer that the cases configure
+  task automatic start_case(string name, string variant);
+    case_name = name;
+    reset_both();
+    $display("[%s] case %s: %s", test_name, name, variant);
+    u_leaves.set_delay_all(1, 0);
+    u_leaves.set_hold_all(0);
+    u_leaves.set_credit_hold_all(0);
+    for (int i = 0; i < leaf_count; i++) begin
+      u_leaves.set_capacity(i, 1);
+    end
+  endtask
+
+  // Offer each request so that it reaches the write-combine buffer near its cycle, counted from a core edge
+  // whose phase against host_clk is chosen. A host reset starts a given time after the previous request is taken.
+  // Leaves that hold answers or credits let them go at the release cycle.
+  task automatic play_case(case_line_t lines [$], int phase, realtime host_reset_delay_ns, int release_cycle);
+    realtime start_ns;
+    realtime at_ns;
+    bit      released;
+
+    // Start at a core edge with a fixed place in the five-cycle pattern of the two clocks
+    @(posedge core_clk);
+    while (longint'($realtime / core_period_ns) % 5 != phase % 5) begin
+      @(posedge core_clk);
+    end
+    start_ns = $realtime;
+    released = release_cycle < 0;
+    foreach (lines[i]) begin
+      if (!released && lines[i].cycle > release_cycle) begin
+        wait_until(start_ns + release_cycle * core_period_ns);
+        u_leaves.set_hold_all(0);
+        u_leaves.set_credit_hold_all(0);
+        released = 1;
+      end
+      at_ns = start_ns + lines[i].cycle * core_period_ns;
+      if (lines[i].opcode == "CORE_RESET") begin
+        wait_until(at_ns - (RESET_LEAD_CYCLES - 0.3) * core_period_ns);
+        core_reset_for(int'(lines[i].data));
+      end else if (lines[i].opcode == "HOST_RESET") begin
+        while (u_host.waiting() != 0) begin
+          @(posedge host_clk);
+          #(0.01);
+        end
+        wait_until(u_host.taken_ns + host_reset_delay_ns);
+        host_reset_pulse(int'(lines[i].data));
+      end else begin
+        u_host.send_at({case_opcode(lines[i].opcode), lines[i].address, lines[i].data}, at_ns - LOOKUP_LEAD_NS);
+      end
+    end
+    if (!released) begin
+      wait_until(start_ns + release_cycle * core_period_ns);
+      u_leaves.set_hold_all(0);
+      u_leaves.set_credit_hold_all(0);
+    end
+  endtask
+
+  // Check that a leaf takes exactly its credit maximum of held reads
+  task automatic check_leaf_credit(int leaf, int maximum, logic [59:0] address);
+    int held;
+    u_leaves.set_hold(leaf, 1);
+    for (int i = 0; i <= maximum; i++) begin
+      read(address + 60'(2 * i));
+    end
+    wait_sent("leaf credit");
+    wait_core(100);
+    held = u_leaves.requests_held(leaf);
+    if (held != maximum) begin
+      report_error($sformatf("leaf %0d took %0d reads that it holds, its credit maximum is %0d", leaf, held, maximum));
+    end
+    u_leaves.set_hold(leaf, 0);
+    drain("leaf credit");
+  endtask
+
+  // Hold reads at one leaf position of every tile at a time, so that each leaf takes exactly its credit maximum
+  task automatic check_leaf_credits();
+    int held;
+
+    $display("[%s] reads held at one leaf of every tile at a time", test_name);
+    configure(2);
+    for (int l = 0; l < tile_leaf_count; l++) begin
+      for (int t = 0; t < tile_count; t++) begin
+        u_leaves.set_hold(8 * t + l, 1);
+        for (int i = 0; i < 3; i++) begin
+          read(leaf_address(t, l, 24'(24'h5a00 + 2 * i)));
+        end
+      end
+      wait_sent("held reads");
+      wait_core(100);
+      for (int t = 0; t < tile_count; t++) begin
+        held = u_leaves.requests_held(8 * t + l);
+        if (held != 2) begin
+          report_error($sformatf("leaf %0d took %0d reads that it holds, its credit maximum is 2", 8 * t + l, held));
+        end
+      end
+      u_leaves.set_hold_all(0);
+      drain("held reads");
+    end
+    configure(4);
+  endtask
+
+  // Check that each tile takes exactly as many reads for one held leaf as its buffers and request credits allow.
+  // A posted write to the next tile reaches its leaf only if the last read found room, since requests leave the
+  // hub in order.
+  task automatic check_request_credits(int first_tile, int last_tile);
+    logic [59:0] probe;
+    int          next;
+
+    $display("[%s] request credits of tiles %0d to %0d", test_name, first_tile, last_tile);
+    configure(1);
+    for (int t = first_tile; t <= last_tile; t++) begin
+      next = (t + 1) % tile_count;
+      u_leaves.set_hold(8 * t, 1);
+      for (int extra = 0; extra < 2; extra++) begin
+        for (int i = 0; i < (extra == 0 ? TILE_READS_HELD : 1); i++) begin
+          read(leaf_address(t, 0, 24'(24'h7000 + 2 * (i + extra * TILE_READS_HELD))));
+        end
+        probe = leaf_address(next, 1, 24'(24'h7100 + 4 * t + 2 * extra));
+        write(probe, 64'(64'hc4ed_1700 + 16 * t + extra));
+        wait_core(300);
+        if (extra == 0 && get_register(leaf_key(8 * next + 1, probe[41:0])).arrivals == 0) begin
+          report_error($sformatf("tile %0d took fewer than %0d reads for a held leaf with one credit", t, TILE_READS_HELD));
+        end
+        if (extra == 1 && get_register(leaf_key(8 * next + 1, probe[41:0])).arrivals != 0) begin
+          report_error($sformatf("tile %0d took more than %0d reads for a held leaf with one credit", t, TILE_READS_HELD));
+        end
+      end
+      u_leaves.set_hold(8 * t, 0);
+      drain("request credits");
+    end
+  endtask
+
+  // Hold reads in every leaf, then let all leaves answer in one cycle, so that responses back up in every mid
+  // router's select register and in the hub's response FIFOs. Reads of the root registers queue behind them and
+  // then wait in the root's decode register while its answer register competes with the mid routers.
+  task automatic burst_responses(string what);
+    int root_registers [6] = '{'h30, 'h00, 'h01, 'h00, 'h02, 'h00};
+
+    $display("[%s] every leaf answers at once: %s", test_name, what);
+    configure(4);
+    u_leaves.set_delay_all(1, 0);
+    u_leaves.set_hold_all(1);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < leaf_count; i++) begin
+        read(leaf_address(i % 8, i / 8, 24'(24'h6000 + 2 * round)));
+      end
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      foreach (root_registers[r]) begin
+        cfg_read(tile_config_address(t, root_registers[r]));
+      end
+    end
+    wait_core(600);
+    u_leaves.set_hold_all(0);
+    drain(what);
+  endtask
+
+  // Case model_write_then_read_same_register
+  task automatic case_write_then_read();
+    case_line_t lines [$];
+    case_line_t variant [$];
+    int         write_line;
+    int         read_line;
+
+    load_case("model_write_then_read_same_register", lines);
+    write_line = find_line(lines, "WRITE", 0);
+    read_line = find_line(lines, "READ", 0);
+    for (int idle = 0; idle <= 2; idle++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        start_case("model_write_then_read_same_register", $sformatf("READ %0d idle cycles after the WRITE, phase %0d", idle, phase));
+        variant = lines;
+        variant[read_line].cycle = lines[write_line].cycle + 1 + idle;
+        play_case(variant, phase, 0, -1);
+        drain(case_name);
+        expect_arrivals(lines[write_line].address, 1);
+      end
+    end
+  endtask
+
+  // Case model_read_after_evicting_read
+  task automatic case_read_after_evicting_read();
+    case_line_t lines [$];
+    case_line_t variant [$];
+    int         write_line;
+    int         first_read;
+    int         second_read;
+    longint     reads_before;
+
+    load_case("model_read_after_evicting_read", lines);
+    write_line = find_line(lines, "WRITE", 0);
+    first_read = find_line(lines, "READ", 0);
+    second_read = find_line(lines, "READ", 1);
+    for (int idle = 0; idle <= 4; idle++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        start_case("model_read_after_evicting_read", $sformatf("second READ %0d idle cycles after the first, phase %0d", idle, phase));
+        variant = lines;
+        variant[second_read].cycle = lines[first_read].cycle + 1 + idle;
+        reads_before = leaf_reads_seen;
+        play_case(variant, phase, 0, -1);
+        drain(case_name);
+        expect_arrivals(lines[write_line].address, 1);
+        if (leaf_reads_seen - reads_before != 2) begin
+          report_error($sformatf("%0d reads reached the leaves, expected 2", leaf_reads_seen - reads_before));
+        end
+      end
+    end
+  endtask
+
+  // Case model_idle_eviction_in_flight
+  task automatic case_idle_eviction_in_flight();
+    case_line_t    lines [$];
+    case_line_t    variant [$];
+    int            odd_write;
+    int            even_write;
+    int            arrivals;
+    realtime       delay;
+    route_t        route;
+    register_state state;
+
+    load_case("model_idle_eviction_in_flight", lines);
+    odd_write = find_line(lines, "WRITE", 2);
+    even_write = find_line(lines, "WRITE", 3);
+
+    // Move the second pair of writes over every cycle at which the entry can become old enough
+    for (int age = 32; age <= 64; age++) begin
+      start_case("model_idle_eviction_in_flight", $sformatf("second pair of writes %0d cycles after the first write to the group", age));
+      variant = lines;
+      variant[odd_write].cycle = lines[find_line(lines, "WRITE", 1)].cycle + age;
+      variant[even_write].cycle = variant[odd_write].cycle + 1;
+      play_case(variant, 0, 0, -1);
+      drain(case_name);
+
+      // Every write arrives once, but the first write of a register may be combined with the second
+      foreach (lines[i]) begin
+        if (lines[i].opcode == "WRITE") begin
+          route = decode(lines[i].address);
+          state = get_register(leaf_key(8 * route.tile + route.leaf, lines[i].address[41:0]));
+          arrivals = state.arrivals;
+          if (arrivals < 1 || arrivals > 2 || (arrivals == 2 && lines[i].address != lines[even_write].address)) begin
+            report_error($sformatf("register %h got %0d writes", lines[i].address, arrivals));
+          end
+          delay = (state.last_arrival_ns - state.last_accept_ns) / core_period_ns;
+          if (delay > 128 + FIFO_CROSSING_CYCLES) begin
+            report_error($sformatf("register %h got its write %0.1f cycles after the host port took it", lines[i].address, delay));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Case model_credit_write_with_waiting_request
+  task automatic case_credit_write_with_waiting_request();
+    case_line_t lines [$];
+    case_line_t variant [$];
+    int         write_line;
+    int         credit_line;
+    int         read_line;
+
+    load_case("model_credit_write_with_waiting_request", lines);
+    read_line = find_line(lines, "READ", 0);
+    write_line = find_line(lines, "WRITE", 0);
+    credit_line = find_line(lines, "CFG_WRITE", 0, write_line);
+    for (int idle = 0; idle <= 2; idle++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        start_case("model_credit_write_with_waiting_request", $sformatf("LEAF_CREDIT_0 = 0 %0d idle cycles after the WRITE, phase %0d", idle, phase));
+
+        // Answer the READ and free the WRITE's buffer late, so that the WRITE waits for its credit
+        u_leaves.set_delay(0, 50, 0);
+        variant = lines;
+        variant[credit_line].cycle = lines[write_line].cycle + 1 + idle;
+        play_case(variant, phase, 0, -1);
+        drain(case_name);
+        if (get_register(leaf_key(0, lines[write_line].address[41:0])).arrivals != 1) begin
+          report_error("the WRITE that waited for its credit did not reach leaf 0 once");
+        end
+
+        // Give the leaf one credit again, after which it takes exactly one held read
+        u_leaves.set_delay(0, 1, 0);
+        cfg_write(lines[credit_line].address, 64'h1);
+        read(lines[read_line].address);
+        drain(case_name);
+        check_leaf_credit(0, 1, lines[read_line].address + 60'h10);
+      end
+    end
+  endtask
+
+  // Case model_host_reset_with_queued_read
+  task automatic case_host_reset_with_queued_read();
+    case_line_t lines [$];
+    case_line_t variant [$];
+    case_line_t filler;
+    int         read_line;
+    longint     responses_before;
+    realtime    delay;
+
+    load_case("model_host_reset_with_queued_read", lines);
+    read_line = find_line(lines, "CFG_READ", 0);
+
+    // Queue writes of a read-only hub register ahead of the CFG_READ, which the core side takes only one every
+    // few cycles, so that the CFG_READ is still in the request FIFO when the core side sees the reset
+    filler = lines[read_line];
+    filler.opcode = "CFG_WRITE";
+    filler.address = hub_config_address(HUB_DROPS);
+    for (int queued = 0; queued <= 6; queued += 3) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          delay = 0.1 + 0.75 * step;
+          start_case("model_host_reset_with_queued_read", $sformatf("%0d requests ahead of the CFG_READ, host_rst_n falls %0.2f ns after it is taken, phase %0d",
+                                                                   queued, delay, phase));
+          variant = lines;
+          for (int i = 0; i < queued; i++) begin
+            variant.insert(read_line, filler);
+          end
+          responses_before = responses_taken;
+          play_case(variant, phase, delay, -1);
+          drain(case_name);
+          if (responses_taken - responses_before != 1) begin
+            report_error($sformatf("%0d responses after the host reset, expected only the READ's", responses_taken - responses_before));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Case model_hub_credit_after_reset
+  task automatic case_hub_credit_after_reset();
+    case_line_t lines [$];
+
+    load_case("model_hub_credit_after_reset", lines);
+    start_case("model_hub_credit_after_reset", "leaves hold every request until cycle 500");
+    u_leaves.set_hold_all(1);
+    u_leaves.set_credit_hold_all(1);
+    play_case(lines, 0, 0, 500);
+    drain(case_name);
+    check_request_credits(0, tile_count - 1);
+  endtask
+
+  // Case model_core_reset_with_credit_in_flight
+  task automatic case_core_reset_with_credit_in_flight();
+    case_line_t lines [$];
+    case_line_t variant [$];
+    int         reset_line;
+
+    load_case("model_core_reset_with_credit_in_flight", lines);
+    reset_line = find_line(lines, "CORE_RESET", 0);
+
+    // Reset from the cycle in which the READ leaves the buffer until its response reaches the hub. The READ is
+    // still outstanding at the host port then, so it must be answered with STATUS_RESET_ERROR.
+    for (int at = lines[reset_line].cycle; at <= lines[reset_line].cycle + 16; at++) begin
+      start_case("model_core_reset_with_credit_in_flight", $sformatf("core reset at cycle %0d", at));
+      variant = lines;
+      variant[reset_line].cycle = at;
+      reset_errors_taken = 0;
+      play_case(variant, 0, 0, -1);
+      drain(case_name);
+      if (reset_errors_taken != 1) begin
+        report_error($sformatf("%0d reads answered with STATUS_RESET_ERROR, expected the READ before the reset", reset_errors_taken));
+      end
+      check_request_credits(0, 0);
+      burst_responses(case_name);
+    end
+  endtask
+
+  // Case model_leaf_reset_ends_early
+  task automatic case_leaf_reset_ends_early();
+    case_line_t lines [$];
+    case_line_t variant [$];
+    int         reset_line;
+    int         read_line;
+
+    load_case("model_leaf_reset_ends_early", lines);
+    reset_line = find_line(lines, "CORE_RESET", 0);
+    read_line = find_line(lines, "READ", 0);
+
+    // Reset while the READ is in the tile and while leaf 0 holds it
+    for (int at = lines[read_line].cycle + 3; at <= lines[read_line].cycle + 15; at++) begin
+      start_case("model_leaf_reset_ends_early", $sformatf("core reset at cycle %0d", at));
+      u_leaves.set_hold(0, 1);
+      variant = lines;
+      variant[reset_line].cycle = at;
+      reset_errors_taken = 0;
+      play_case(variant, 0, 0, 300);
+      drain(case_name);
+      if (reset_errors_taken != 1) begin
+        report_error($sformatf("%0d reads answered with STATUS_RESET_ERROR, expected the held READ", reset_errors_taken));
+      end
+      check_leaf_credit(0, 1, lines[find_line(lines, "READ", 1)].address + 60'h20);
+      check_leaf_credit(4, 1, lines[find_line(lines, "READ", 2)].address + 60'h20);
+    end
+    burst_responses(case_name);
+  endtask
+
+  task automatic test_cases();
+    case_write_then_read();
+    case_read_after_evicting_read();
+    case_idle_eviction_in_flight();
+    case_credit_write_with_waiting_request();
+  endtask
+
+  task automatic test_reset_cases();
+    case_host_reset_with_queued_read();
+    case_hub_credit_after_reset();
+    case_core_reset_with_credit_in_flight();
+    case_leaf_reset_ends_early();
+  endtask
+
   // Clocks
   initial begin
     core_period_ns = 1.0;
@@ -2213,11 +2771,9 @@ module ran_top_tb;
 
   // Watchdog
   initial begin
-    longint limit_ns;
-    limit_ns = 60000;
-    void'($value$plusargs("watchdog_ns=%d", limit_ns));
-    #(limit_ns * 1.0);
-    report_error($sformatf("watchdog: no verdict after %0d ns", limit_ns));
+    #(0.01);
+    #(watchdog_ns * 1.0);
+    report_error($sformatf("watchdog: no verdict after %0d ns", watchdog_ns));
     $display("BENCH FAIL %s: watchdog", test_name);
     $error("watchdog");
     $finish;
@@ -2262,6 +2818,8 @@ module ran_top_tb;
     for (int i = 0; i < leaf_count; i++) begin
       leaf_seen[i] = 0;
     end
+    leaves_quiet = 0;
+    case_name = "";
     network = new();
     model_outcome = null;
     model_in_step = 1;
@@ -2275,6 +2833,8 @@ module ran_top_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    watchdog_ns = test_name == "cases" || test_name == "reset_cases" ? 400000 : 60000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     $display("[%s] start, core_clk %0.3f ns, host_clk %0.3f ns, seed %0d", test_name, core_period_ns, host_period_ns, seed);
 
     case (test_name)
@@ -2288,6 +2848,8 @@ module ran_top_tb;
       "workload": test_workload();
       "errors": test_errors();
       "random": test_random();
+      "cases": test_cases();
+      "reset_cases": test_reset_cases();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=designs/ran_top.json
-build=build/bench/ran_top
+build=${TOP_BENCH_BUILD:-build/bench/ran_top}
 threads=2
 mkdir -p "$build"
 
@@ -43,10 +43,13 @@ verilator --binary --timing --timescale 1ns/1ps -j "$threads" \
   exit 1
 }
 
-# Run every entry and keep its log
+# Run every entry, or those named on the command line, and keep its log
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  if [ $# -ne 0 ] && ! printf '%s\n' "$@" | grep -qx "${name#test=}"; then
+    continue
+  fi
   log="$build/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086

@@ -1,0 +1,58 @@
+Integration notes
+=================
+
+This page is for the chip integration team that takes ``ran_top`` into the switch ASIC. It says where the ports
+lie, what the hand-off views contain, and what you must provide around the block.
+
+Floorplan and leaf pins
+-----------------------
+
+``ran_top`` is 431.9 x 182.8 um. The hub column, 70 um wide, runs north to south in the middle, with the five SRAMs
+on its center line. Two stacks of four tiles lie on either side of it. Tiles 0 to 3 form the west stack from north
+to south and are mirrored (MY), so that their hub ports face the hub. Tiles 4 to 7 form the east stack from south
+to north. Tiles in a stack are between 9.71 and 9.90 um apart. The host port, both clocks, both resets and the scan
+ports are at the north edge of the hub column.
+
+Every top-level leaf pin lies at the x position of its tile's own leaf pin. Where the tile edge is the die edge
+(the north edge of tiles 0 and 7, the south edge of tiles 3 and 4), the pin is on M5 on the die edge. Where the tile
+edge faces another tile across a channel, the pin is on M7 inside the channel, 2.5 um from the tile edge, on the
+nearest M7 track that the power straps leave free. 3,152 pins lie on the die edge and 9,456 in the channels. Each
+leaf port has its buffer in the channel beside the pin.
+
+The pins were put inside the channels because the leaf buses cannot all reach the die edge. Along a channel 1,576
+signals meet about 640 horizontal tracks, and on M7 over a stack 2,364 signals cross each outer edge against 2,656
+tracks before power straps. This leaves the packet-pipeline wiring to land on pins inside ``ran_top``, and that
+wiring must cross the same tiles and channels. The problem is open. The rule that the design will follow is to
+route these ports to the die edge within ``ran_top``, using M7 and the channels together. It is not built yet, and
+the pin plan will change when it is. The pin plan is one script, so only its channel branch changes.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.0 GHz and ``host_clk`` at 800 MHz, asynchronous to each other. In scan shift both run at
+100 MHz with ``scan_en`` high. Both resets are asynchronous, active low and synchronized inside. You must assert
+them together at power-up with both clocks running, hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and
+``host_rst_n`` for at least 4 ``host_clk`` cycles, and reset the leaves of the packet pipelines with the same
+``core_rst_n``. The leaves must discard their requests, responses and credits across that reset.
+
+Port timing
+-----------
+
+The specification's port budgets are 625 ps on the host port and 400 ps on the leaf ports, input and output, counted
+from the mean clock arrival at the port registers. Every port has a buffer. The constraints assume a BUFx4 driver
+and a 5 fF load on each port.
+
+Hand-off views
+--------------
+
+The Makefile builds the views of each level under ``build/``: netlists, the tile's abstract LEF and its Liberty
+views, each written in a session with one corner loaded and without a driving cell on the clock, and the
+constraints of both modes in ``constraints/``. GDS, SPEF and the final netlists follow once the levels are routed,
+which is not the case yet.
+
+Power
+-----
+
+Power enters from bumps on a 50 um grid over the die, VDD and VSS alternating in both directions, on M9. The bump
+feed points used for the drop analysis are in the top's sign-off configuration and follow the power grid script.
+M8 and M9 carry only power, and the top routes signals on M1 to M7.
