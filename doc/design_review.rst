@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through
 it. A second reading of the plan added cases 16 to 20. Each row gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Run names are those of the testbench runs
-(``tile:`` for the tile bench, ``top:`` for the top bench) or of the project's own scripts and flow runs.
+(``tile:`` for the tile bench, ``top:`` for the top bench), the protocol models (*Protocol models*) or the
+project's own scripts and flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,8 @@ the specification now carries, and the test or run that covers it. Run names are
      - Every lookup compares its index with the pending tag writes and stalls until they land. Valid bits are
        flip-flops.
      - ``top: combine`` (write then read, write then broadcast, both registers of a group, conflicting write then a
-       read of the victim, each at distances 1 and 2); WCB pipeline model
+       read of the victim, each at distances 1 and 2); ``top: cases`` (write then read, read after an evicting read,
+       idle eviction in flight); write-combine pipeline model
    * - 2
      - One posted write followed only by reads of other groups is never issued, and a configuration write that moves
        a range overtakes a held write.
@@ -61,13 +63,15 @@ the specification now carries, and the test or run that covers it. Run names are
      - serious
      - A credit write changes the counter by the difference between the new and old maximum. A leaf with maximum zero
        is absent.
-     - ``tile: credits``; ``tile: broadcast``; messages model
+     - ``tile: credits``; ``tile: broadcast``; ``top: cases`` (credit write of 0 while a write waits); message
+       model
    * - 8
      - The FIFO pointers reset out of order, so one side sees phantom entries after a one-sided reset.
      - serious
      - Each side clears its pointers only after the other side acknowledges the reset. ``host_req_ready`` stays low
        until both sides are out of reset.
-     - ``top: core_reset``; ``top: host_reset`` (several phases, access in the first cycle after ready)
+     - ``top: core_reset``; ``top: host_reset`` (several phases, access in the first cycle after ready);
+       ``top: reset_cases`` (host reset with a read queued, 16-cycle core reset with credits in flight)
    * - 9
      - Write-combine valid bits in the SRAM survive reset and make ``leaf_req_valid`` unknown at power-on.
      - serious
@@ -78,7 +82,7 @@ the specification now carries, and the test or run that covers it. Run names are
      - serious
      - Leaves are reset with ``core_rst_n`` and discard requests, responses and credits. The tile ignores leaf inputs
        during reset.
-     - ``tile: reset``; ``top: core_reset``
+     - ``tile: reset``; ``top: core_reset``; ``top: reset_cases`` (leaves reset with the tiles)
    * - 11
      - 48 of the 64 leaf ports face another tile across a 10 um channel and cannot reach the die edge.
      - serious, integration
@@ -119,20 +123,20 @@ the specification now carries, and the test or run that covers it. Run names are
        with it the configuration write that would set the credit.
      - serious
      - Such a write is dropped and counted, like a write that matches no range.
-     - ``tile: errors``; ``top: errors`` (write directly after reset); messages model
+     - ``tile: errors``; ``top: errors`` (write directly after reset); message model
    * - 19
      - A broadcast or configuration write can overtake a write that is still in the lookup pipeline, because the
        evict-all rule only sees entries that are already valid.
      - serious
      - A broadcast, every configuration write and a BIST start wait until every earlier request has left the lookup
        pipeline, then evict all valid entries.
-     - ``top: combine``; WCB pipeline model
+     - ``top: combine``; ``top: cases``; write-combine pipeline model
    * - 20
      - Hub and tile could both supply the initial request credits, giving 16 credits for an 8-entry FIFO.
      - serious
      - The hub's counter resets to zero and each tile sends 8 pulses once it is out of reset. The hub sends its
        response credits only after the tile's first request credit.
-     - ``tile: credits``; ``tile: reset``; messages model
+     - ``tile: credits``; ``tile: reset``; ``top: reset_cases`` (exactly 8 credits per tile); message model
    * - 21
      - The leaf ports between tiles end inside the channels, so the packet-pipeline wiring fails at chip integration.
      - serious, integration

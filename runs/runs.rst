@@ -3,7 +3,8 @@ Runs
 
 Every flow run that decided something, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and the specification's uncertainty, ideal clocks and placement parasitics unless the row says otherwise.
-Hold is at the same corner until the clock tree is built. Overflow and DRC counts start at global routing.
+Hold is at the same corner until the clock tree is built. Overflow and DRC counts start at global routing. For
+``ran_top`` the cell count is that of the top's own instances, and the cell area includes the tiles and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +53,25 @@ Hold is at the same corner until the clock tree is built. Overflow and DRC count
      - 23,089
      - 3,794.8
      - :doc:`tile_03_entries`
+   * - top-01
+     - ran_top
+     - detailed placement
+     - -397.7
+     - -23,515
+     - -230.6
+     - n/a
+     - n/a
+     - 39,922
+     - n/a
+     - :doc:`top_01_scan_enable`
+   * - top-02
+     - ran_top
+     - detailed placement
+     - +17.8
+     - 0
+     - +30.2
+     - n/a
+     - n/a
+     - 39,411
+     - 60,316.0
+     - :doc:`top_01_scan_enable`
