@@ -206,7 +206,7 @@ it. The fix is in the default model, which passes. The variants stay in ``models
 
 Each counterexample also has a request sequence in ``tests/cases/`` for a directed testbench run. A case file lists
 one request per line: the core cycle at which it should reach the write-combine buffer, the opcode, the host
-address and the data, in hexadecimal. The first lines configure tile 0 with the model's leaf 0 as tile leaf 0 at
+address and the data. Values that start with ``0x`` are hexadecimal and all others decimal. The first lines configure tile 0 with the model's leaf 0 as tile leaf 0 at
 tile address segment 0 under mid router A, and the model's leaf 1 as tile leaf 4 at segment 1 under mid router B,
 each with a credit maximum of 1. A ``CORE_RESET`` or ``HOST_RESET`` line gives the length of the reset in cycles of
 its clock. The comment at the top of each file states the expected outcome and how the testbench leaf must answer.
@@ -223,8 +223,9 @@ its clock. The comment at the top of each file states the expected outcome and h
        The counter drops from 1 to 0 and the WRITE never leaves (deadlock, found at 3 requests). With a READ
        holding the only credit, the counter drops to -1 and the READ's credit pulse brings it back only to 0. The
        case file uses that form, since it keeps the WRITE waiting long enough in the RTL.
-     - A ``LEAF_CREDIT_l`` write waits in its mid router until the output register of leaf *l* is empty, and only
-       then changes the counter by the difference between the new and the old maximum.
+     - A request waits for its credit at the head of the mid router's input buffer and enters the leaf output
+       register only with a credit, so a ``LEAF_CREDIT_l`` write queued behind it cannot change the count that it
+       waits on. The model's output register plays the part of that head entry.
    * - ``broken_hub_leaves_reset_early``, ``model_core_reset_with_credit_in_flight.txt``
      - A READ leaves the root FIFO and its request credit pulse is on the way when a short core reset hits. The hub
        is out of reset before the tile's delayed reset arrives, takes the stale pulse as the tile's first credit,

@@ -202,7 +202,8 @@ Request slot reservation
    cycles and cost the one-response-per-cycle rate.
 
 Hub to tile request credits
-   The root router's input FIFO holds 8 requests. The hub keeps one credit counter per tile, reset to zero. Each
+   The root router's input FIFO holds 8 requests. Behind it a head register and a decode register hold one
+   request each, and these are not counted in the credits. The hub keeps one credit counter per tile, reset to zero. Each
    pulse on ``hub_req_credit`` returns one credit. A tile sends 8 pulses, one per cycle, once all of it is out of
    reset, and one pulse for each FIFO entry freed afterwards. The hub sends a request only with a credit.
 
@@ -321,8 +322,9 @@ synchronized in its own domain and into the other domain, and all flip-flops use
   port until its response is loaded into the host response register. A response already offered when the reset
   is seen stays offered until it is taken. Posted writes accepted before the reset may or may not have reached
   their leaves.
-* A host reset alone clears the host side and both FIFOs. From the cycle in which the core side sees the reset it
-  takes no further request from the request FIFO. It completes the requests that it had taken, so their writes
+* A host reset alone clears the host side and both FIFOs. From the edge after the synchronized host reset first
+  appears in the core domain, the core side takes no further request from the request FIFO. A request taken at
+  that first edge is handled like any other taken before the reset, so its response is discarded. It completes the requests that it had taken, so their writes
   still reach the leaves, and discards the responses of every read that it took before. A write still in the
   request FIFO may or may not reach its leaf.
 * The hub drives each tile's ``core_rst_n`` from a register. Every unit of the tile enters reset at the first
