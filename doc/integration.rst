@@ -1,5 +1,5 @@
-Integration notes
-=================
+Albatross-RAN integration notes
+===============================
 
 This page is for the chip integration team that takes ``ran_top`` into the switch ASIC. It says where the ports
 lie, what the hand-off views contain, and what you must provide around the block.

@@ -423,16 +423,24 @@ in ``HUB_DROPS``.
 Floorplan
 ---------
 
-The tile is a 5:1 strip with its long axis along x, placed between two packet-pipeline neighbors. The hub port is
-on the west short edge, with ``core_clk`` at its middle. The root router sits at the west end, mid router A at a
-quarter of the length and mid router B at three quarters. Leaves 0 and 1 are on the north edge and 2 and 3 on the
-south edge of the west half, and leaves 4 to 7 lie the same way on the east half. The tile routes signals on M1 to
-M6, and its power pins are its M6 straps.
+The tile is a 5:1 strip with its long axis along x, placed between two packet-pipeline neighbors. Its outline is
+derived from the synthesized cells and taps at 58% utilization of the core: 180.9 x 36.18 um with 8 response
+entries. The hub port is on the west short edge on M4 and M6, with ``core_clk`` at its middle. The root router
+fills the west fifth of the strip, mid router A is centred at about a third of the length, east of the root, and
+mid router B at three quarters, with the transport stages between them. Leaves 0 and 1 are on the north edge and 2
+and 3 on the south edge of the west half, and leaves 4 to 7 lie the same way on the east half. Each leaf's 197 pins
+are spread over its eighth of the edge on M5, request data first, then its three control pins, then response data.
+The tile routes signals on M1 to M6, and its power pins are its M6 straps. The 8 scan chains lie in horizontal
+bands and each starts and ends at the hub edge.
 
-The top has two stacks of four tiles with the hub column between them. The west stack is mirrored so that every
-hub port faces the hub. Tiles in a stack are 10 um apart. The five SRAMs lie on the center line of the hub column,
-with the per-tile issue and response registers at each tile's end. The host port and both clocks enter at the
-north edge of the hub column. The top routes signals on M1 to M7. M8 and M9 carry only power, from bumps on a
+The top has two stacks of four tiles with the hub column between them, 431.9 x 182.8 um in all. Tiles 0 to 3 form
+the west stack from north to south and are mirrored (MY), so that every hub port faces the hub. Tiles 4 to 7 form
+the east stack from south to north, so that the scan chains run through the tiles in a U from the north edge and
+back. Tiles in a stack are 9.71 to 9.90 um apart. The hub column is 70 um wide. The five SRAMs are stacked on its
+center line from the south, the three write-combine SRAMs facing west and the tag table and reorder buffer facing
+east, with 27 um left free at the north end for the host interface. The per-tile issue and response registers lie
+at each tile's end. The host port and both clocks enter at the north edge of the hub column. Where the leaf pins
+lie is described in *Albatross-RAN integration notes*. The top routes signals on M1 to M7. M8 and M9 carry only power, from bumps on a
 50 um grid.
 
 Power and IR drop

@@ -28,3 +28,9 @@ not legalize 5 leaf port buffers (DPL-0036) once the tap stage had cut the rows 
 
 Timing is at the slow corner with ideal clocks. The clock trees, the fast corner and the shift mode were not run
 at this stage, and the tile's view comes from its placed database, so its clock latency is still ideal.
+
+The summary of the placed run after the change, from the flow's report stage:
+
+::
+
+   detail_place cells 39411 cell_area_um2 60316.0 utilization_pct 77.0 slvt_pct 8.3 setup_slack_ps 17.8 tns_ps 0.0 hold_slack_ps 30.2
