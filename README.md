@@ -15,7 +15,7 @@ full sign-off runs are not built yet.
 
 ## Targets and results
 
-Figures come from the runs named, at commit `RESULTS_COMMIT`. Timing is at the slow corner (SS, 0.63 V, 100 C)
+Figures come from the runs named: the tile's from commit 2949619 (run tile-03), the top's from commit b71f860 (run top-02), both with 4 threads. The renaming of the scan output buffers in b71f860 and the later changes to checks, benches and documents do not move these figures. Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and the specification's uncertainty, placement parasitics and ideal clocks.
 
 | Target | Specification | Result | Run |
