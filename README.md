@@ -25,8 +25,9 @@ with 5% derates and the specification's uncertainty, placement parasitics and id
 | Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 23,089 placed, `MID_RSP_ENTRIES` = 8 | tile-03 |
 | Hub cells | 14,000 planned, 28,000 ceiling | 27,383 synthesized | top-02 |
 | Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at the floorplan, 60.5% placed | tile-03 |
-| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-02 |
-| SLVT share | at most 28% of cells | 16.2% tile, 8.3% top | tile-03, top-02 |
+| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-02, `make measure` |
+| SLVT share | at most 28% of cells | 16.2% tile, 8.3% top | tile-03, top-02, `make measure` |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | 8 of 722 to 723 flops per tile; top 13 chains shift correctly | `make scan` |
 | Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | `signoff run --only bench`, tile |
 | Response latency, leaf port to hub port | at most 7 cycles | 4 | same |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
@@ -45,8 +46,8 @@ with 5% derates and the specification's uncertainty, placement parasitics and id
   them to the die edge is not built yet.
 - The farthest leaf register of the tile is 69.3 um from its pin against the plan's 60 um. It is listed in
   `signoff/pending` and the floorplan check prints it as OPEN.
-- The scan shift simulation through every chain, flat timing across the hierarchy and the port-register skew
-  script are not written yet.
+- Flat timing across the hierarchy is not written yet. Port-register skew is judged by the sign-off command's
+  clock check once the clock trees exist, so the project has no script of its own for it.
 
 ## Using the repository
 
@@ -62,6 +63,9 @@ only, `rumur`.
 | `make model` | the Murphi protocol models (a few minutes, outside CI) |
 | `make ran_tile-place`, `make ran_top-place` | each level through detailed placement, with reports and the layout picture |
 | `make ran_tile-views` | the tile's abstract LEF and Liberty views for the top |
+| `make scan` | the scan shift simulation through every chain of both placed levels |
+| `make measure`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, and the same on broken copies |
+| `make xcheck` | the four-state reset simulation of both levels |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
