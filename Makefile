@@ -56,4 +56,4 @@ ci:
 clean:
 	rm -rf $(BUILD)/*
 
-include $(wildcard flow/ran_tile.mk flow/ran_top.mk tests/xcheck/xcheck.mk tests/scan/scan.mk flow/measure.mk)
+include $(wildcard flow/ran_tile.mk flow/ran_top.mk tests/xcheck/xcheck.mk tests/scan/scan.mk flow/measure.mk flow/ran_tile_route.mk)

@@ -75,3 +75,14 @@ Hold is at the same corner until the clock tree is built. Overflow and DRC count
      - 39,411
      - 60,316.0
      - :doc:`top_01_scan_enable`
+   * - tile-04
+     - ran_tile, 8 entries
+     - global route (detailed route stopped)
+     - +2.6
+     - 0
+     - +4.2 (fast)
+     - 0
+     - 15,674 after the first pass
+     - n/a
+     - n/a
+     - :doc:`tile_04_clock_tree`
