@@ -10,8 +10,9 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 `ran_top` after detailed placement: the hub column with its SRAMs in the middle, four tiles on each side.
 
-**Status: not signed off.** Both levels are placed at full size. Clock trees, routing, GDS, the IR maps and the
-full sign-off runs are not built yet.
+**Status: not signed off.** Both levels are placed at full size. The tile has a first clock tree and global route
+(run tile-04), and its detailed routing has not converged yet. The top's clock tree, routing at both levels, GDS,
+the IR maps and the full sign-off runs are not built yet.
 
 ## Targets and results
 
@@ -38,7 +39,8 @@ with 5% derates and the specification's uncertainty, placement parasitics and id
 
 ## Open
 
-- Clock trees, routing, GDS and the full `signoff run` at both levels, in both modes and at both corners.
+- Detailed routing of the tile (15,674 violations after the first pass, run tile-04), the top's clock tree and
+  routing, GDS and the full `signoff run` at both levels, in both modes and at both corners.
 - The power-virus activity is produced by both benches (`+test=workload`), but no power or IR analysis has run.
 - The hub is 27,383 cells against the plan's 14,000. The per-tile response FIFOs, the reorder buffer's valid and
   status flip-flops and the host FIFOs hold most of its 8,112 flip-flops.
@@ -63,6 +65,7 @@ only, `rumur`.
 | `make model` | the Murphi protocol models (a few minutes, outside CI) |
 | `make ran_tile-place`, `make ran_top-place` | each level through detailed placement, with reports and the layout picture |
 | `make ran_tile-views` | the tile's abstract LEF and Liberty views for the top |
+| `make ran_tile-cts`, `make ran_tile-route`, `make ran_tile-final` | the tile's clock tree, routing, and final database and GDS, under `build/ran_tile_route` |
 | `make scan` | the scan shift simulation through every chain of both placed levels |
 | `make measure`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, and the same on broken copies |
 | `make xcheck` | the four-state reset simulation of both levels |
