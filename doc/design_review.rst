@@ -107,9 +107,10 @@ project's own scripts and flow runs.
      - The IR share was given to the wrong level.
      - minor
      - 0.5% inside the tile and 1.9% at the top.
-     - sign-off's ir check at both levels (tile 0.31%, run tile-08; top 2.87% on VDD and 3.76% on VSS, run
-       top-04, which fails); ``make ir-map``, the map per tile instance before the grid change (runs top-03 and
-       top-04); the map after the grid change is not run yet
+     - sign-off's ir check at both levels (tile 0.33%, run tile-09; top 2.87% on VDD and 3.76% on VSS on the
+       first grid, run top-04, which fails, and 1.35% and 1.73% on the present grid, run top-07, which passes);
+       ``make ir-map``, the map per tile instance before the grid change (runs top-03 and top-04) and after it
+       (run top-07)
    * - 16
      - The reset reaches parts of a pipelined tile in different cycles.
      - lead
@@ -144,8 +145,8 @@ project's own scripts and flow runs.
      - serious, integration
      - Open. The rule is to route these ports to the die edge within ``ran_top`` over M7 and the channels.
      - top routing; the first pass (runs top-03 and top-04) keeps the pins in the channels, and routing them to the
-       die edge is not built yet. In run top-04 these M7 pins lie within spacing of the M7 power straps (498
-       router markers)
+       die edge is not built yet. In run top-04 these M7 pins lay within spacing of the M7 power straps (498
+       router markers); the pin plan now keeps them clear, and run top-07 has no marker on M7
    * - 22
      - The power virus interleaved broadcasts and responses, so both ran at half rate and IR sign-off could pass on
        too little current.

@@ -186,3 +186,14 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 48,984
      - n/a
      - :doc:`top_06_clean`
+   * - top-07
+     - ran_top
+     - ``make signoff`` continued in the clean clone: route (three iterations), GDS, full sign-off (OPEN)
+     - +9.5
+     - 0
+     - -20.1 (fast)
+     - 0
+     - 2,342 router markers, 151 DRC
+     - 48,923
+     - 6,809.8 (the top's own cells)
+     - :doc:`top_07_signoff`

@@ -66,3 +66,6 @@ every stage whose output exists and is newer than its inputs, and starts again a
 
 The flow of this run is that of commit 4cbb8e1. The commit after it routes the top's clock nets on M4 to M7
 (run top-05), so a rebuild from that commit differs from the global route on.
+
+Run top-07 continued this clone from commit a0ddca8 on: the top's global route, detailed route, finish, both
+sign-off runs and the own checks.
