@@ -5,8 +5,9 @@ TOP_ROUTED_TILE_VIEWS ?= $(BUILD)/ran_tile/views
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
 # Settings of the stages, by stage
-TOP_ROUTE_TARGETS := ran_top-cts ran_top-global-route ran_top-route ran_top-eco-vt ran_top-final ran_top-handoff \
-	$(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/final.%
+TOP_ROUTE_TARGETS := ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-final ran_top-handoff \
+	$(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.odb \
+	$(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/final.%
 $(TOP_ROUTE_TARGETS): export THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_ROUTE_TARGETS): export TILE_VIEWS = $(TOP_ROUTED_TILE_VIEWS)
 
@@ -33,6 +34,12 @@ $(TOP_ROUTE_TARGETS): export ANTENNA_RULES = 0
 TOP_DROUTE_END_ITER ?= 64
 $(TOP_ROUTE_TARGETS): export DROUTE_END_ITER = $(TOP_DROUTE_END_ITER)
 
+# Timing ECO on the routed top (flow/scripts/eco.tcl): slew and hold repair on the extracted wires, and the
+# detailed router again from the routed database, which routes the changed nets and carries on with the markers
+# that the routing stage left. Setup is met at the routing stage and is not repaired here (an empty setup margin).
+TOP_ECO_DROUTE_END_ITER ?= 64
+$(TOP_ROUTE_TARGETS): export ECO_HOLD_BUFFER_PERCENT = 5
+
 # Threshold-voltage ECO on the routed top, with the finish's extracted wires
 $(TOP_ROUTE_TARGETS): export ECO_SLEW_MARGIN = 10
 $(TOP_ROUTE_TARGETS): export ECO_SETUP_MARGIN = 10
@@ -54,7 +61,7 @@ define top_route_stage
 		2>&1 | tee $(TOP_LOGS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: ran_top-cts ran_top-global-route ran_top-route ran_top-eco-vt ran_top-final ran_top-handoff ran_top-routed-image
+.PHONY: ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-final ran_top-handoff ran_top-routed-image
 
 ran_top-cts: $(TOP_BUILD)/cts.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb flow/scripts/top_cts.tcl flow/scripts/corners.tcl \
@@ -69,15 +76,29 @@ ran_top-route: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/scripts/droute.tcl
 	$(call top_route_stage,droute,$<,$@,ROUTE_REPORTS=$(TOP_REPORTS))
 
+# Extracted wires of the routed top, for the ECO's timing
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/scripts/extract.tcl
+	$(call top_route_stage,extract,$<,,STAGE_SPEF=$@)
+
+# Timing ECO on the routed top
+ran_top-eco: $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco.tcl flow/scripts/corners.tcl
+	$(call top_route_stage,eco,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef ROUTE_REPORTS=$(TOP_REPORTS) \
+		ECO_SETUP_MARGIN= DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER))
+
 # Threshold-voltage ECO on the routed top (flow/scripts/eco_vt.tcl), timed with the finished top's SPEF; the
 # finish does not read its result yet
 ran_top-eco-vt: $(TOP_BUILD)/eco_vt.odb
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.spef flow/scripts/eco_vt.tcl flow/scripts/corners.tcl
 	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/final.spef)
 
+# The finish reads the timing ECO's database (TOP_ECO=1, the default) or the routing stage's (TOP_ECO=0)
+TOP_ECO ?= 1
+TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),eco,route).odb
+
 ran_top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: \
-		$(TOP_BUILD)/route.odb flow/scripts/finish.tcl $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds
+		$(TOP_FINISH_INPUT) flow/scripts/finish.tcl $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds
 	$(call top_route_stage,finish,$<,$(TOP_BUILD)/final.odb,FINAL_DEF=$(TOP_BUILD)/final.def \
 		FINAL_GDS=$(TOP_BUILD)/final.gds FINAL_VERILOG=$(TOP_BUILD)/final.v FINAL_SPEF=$(TOP_BUILD)/final.spef)
 

@@ -1,11 +1,13 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database: repair slew, setup and hold, legalize only the new and resized cells, take the
+# wires off their nets and route those nets again, the router carrying on from the routed database
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_corner_libraries
 read_db $::env(STAGE_INPUT)
+file mkdir $::env(ROUTE_REPORTS)
 
-# Time the extracted wires
+# Time the extracted wires at both corners
 set ::clock_tree_built 1
 read_spef -corner slow $::env(STAGE_SPEF)
 read_spef -corner fast $::env(STAGE_SPEF)
@@ -13,6 +15,7 @@ read_constraints
 report_corner_slacks routed
 report_tns
 report_check_types -max_slew -violators
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # Note each instance's master and place
 proc instance_states {} {
@@ -23,14 +26,34 @@ proc instance_states {} {
   return $states
 }
 
+# Layers for the incremental global route; clock nets keep CLOCK_MIN_ROUTING_LAYER and above where it is set
+set clock_min_layer $::env(MIN_ROUTING_LAYER)
+if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)]} {
+  set clock_min_layer $::env(CLOCK_MIN_ROUTING_LAYER)
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $clock_min_layer-$::env(MAX_ROUTING_LAYER)
+
 # Repair slew, setup and hold between the routes
+# An empty ECO_SETUP_MARGIN leaves setup out, for a level that meets it; hold repair then keeps setup slack at 0.
 set start [clock seconds]
 remove_fillers
 set before [instance_states]
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+puts "repair_design: [elapsed $start]"
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  puts "repair_timing -setup: [elapsed $start]"
+}
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)]} {
+  lappend hold_options -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$hold_options
+puts "repair_timing -hold: [elapsed $start]"
+report_corner_slacks repaired
+report_check_types -max_slew -violators
 
 # Legalize only the new and resized cells: the others are locked around the placer, so that their nets keep
 # their wires and the router stays local (run tile-06 moved 730 unchanged cells and rerouted the whole tile).
@@ -78,17 +101,25 @@ dict for {name net} $touched {
   }
 }
 puts "ECO changed $changed instances and takes the wires off [dict size $touched] nets"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(ROUTE_REPORTS)/congestion_eco.rpt
 puts "repair: [elapsed $start]"
+report_cell_figures eco
 
-# Route the changed nets
+# Route the changed nets; the router keeps the other nets' wires and works on their markers too
 set start [clock seconds]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(ROUTE_REPORTS)/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
+detailed_route -output_drc $::env(ROUTE_REPORTS)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DROUTE_END_ITER)
 puts "detailed_route: [elapsed $start]"
+
+# Rename each net that shares its name with an instance, as the routing stage does
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[[block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "Renamed net $name to ${name}_net"
+  }
+}
 
 check_placement
 report_cell_figures eco
-
 save_stage
