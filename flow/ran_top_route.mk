@@ -24,23 +24,26 @@ $(TOP_ROUTE_TARGETS): export HOLD_BUFFER_PERCENT = 30
 
 # Routing
 # The top's routing stage (flow/scripts/top_route.tcl) repairs setup only and routes the changed nets again
-# incrementally; hold is left to the tree stage and its misses after routing are listed. Clock nets are routed on
-# M4 to M7.
+# incrementally; hold after routing is left to the timing ECO below. Clock nets are routed on M4 to M7.
 $(TOP_ROUTE_TARGETS): export CLOCK_MIN_ROUTING_LAYER = M4
 # ASAP7 has no antenna rules
 $(TOP_ROUTE_TARGETS): export ANTENNA_RULES = 0
-# The router's default is 64 iterations. A run can stop it earlier (TOP_DROUTE_END_ITER, counted from 0), since an
-# iteration over the top takes about an hour with 10 threads.
+# The router's default is 64 iterations. A run can stop it earlier (TOP_DROUTE_END_ITER, counted from 0): its first
+# three iterations search every net and took 25 to 33 minutes each with 12 threads (run top-07).
 TOP_DROUTE_END_ITER ?= 64
 $(TOP_ROUTE_TARGETS): export DROUTE_END_ITER = $(TOP_DROUTE_END_ITER)
 
 # Timing ECO on the routed top (flow/scripts/eco.tcl): slew and hold repair on the extracted wires, and the
 # detailed router again from the routed database, which routes the changed nets and carries on with the markers
 # that the routing stage left. Setup is met at the routing stage and is not repaired here (an empty setup margin).
-TOP_ECO_DROUTE_END_ITER ?= 64
+# The router stops after iteration 5 (counted from 0): in run top-08, with 12 threads, iterations 6 to 13 took the
+# markers only from 196, all at the tiles' edges where the top's grid blocks their pins, to 187, and iteration 14
+# stopped the command with DRT-1231 (a pin without access point) before the database was written.
+TOP_ECO_DROUTE_END_ITER ?= 5
 $(TOP_ROUTE_TARGETS): export ECO_HOLD_BUFFER_PERCENT = 5
 
-# Threshold-voltage ECO on the routed top, with the finish's extracted wires
+# Margins of both ECOs: slew in percent of the limit, setup and hold in ps (the timing ECO's rule empties the setup
+# margin)
 $(TOP_ROUTE_TARGETS): export ECO_SLEW_MARGIN = 10
 $(TOP_ROUTE_TARGETS): export ECO_SETUP_MARGIN = 10
 $(TOP_ROUTE_TARGETS): export ECO_HOLD_MARGIN = 5
@@ -86,11 +89,12 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/script
 	$(call top_route_stage,eco,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef ROUTE_REPORTS=$(TOP_REPORTS) \
 		ECO_SETUP_MARGIN= DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER))
 
-# Threshold-voltage ECO on the routed top (flow/scripts/eco_vt.tcl), timed with the finished top's SPEF; the
-# finish does not read its result yet
+# Threshold-voltage ECO on the routed top (flow/scripts/eco_vt.tcl), timed with its extracted wires; the finish
+# does not read its result (tried on the timing ECO's database in run top-08, its hold swaps raised the slew on the
+# tiles' reset pins)
 ran_top-eco-vt: $(TOP_BUILD)/eco_vt.odb
-$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.spef flow/scripts/eco_vt.tcl flow/scripts/corners.tcl
-	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/final.spef)
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco_vt.tcl flow/scripts/corners.tcl
+	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef)
 
 # The finish reads the timing ECO's database (TOP_ECO=1, the default) or the routing stage's (TOP_ECO=0)
 TOP_ECO ?= 1
