@@ -65,8 +65,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-# A tile's supply pins are its M6 straps, which the M7 straps cross.
-define_pdn_grid -name tiles -macro -cells ran_tile -voltage_domains CORE
+# A tile's supply pins are its M6 straps, which the M7 straps cross. The hub's and channels' M5 and M6 straps stop
+# 1 um short of the tiles: run top-08's grid ran them to 0.1 um from the tiles, in line with 514 of the tiles' M5
+# pins and 42 of their M6 pins, and every one of its 196 router markers lay at a tile's edge. With the halo no
+# pin has a grid shape of its own layer within 1 um (run top-09); the rows end 2 um from the tiles, so no rail is
+# cut.
+define_pdn_grid -name tiles -macro -cells ran_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
