@@ -197,3 +197,26 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 48,923
      - 6,809.8 (the top's own cells)
      - :doc:`top_07_signoff`
+   * - top-08
+     - ran_top
+     - ``make signoff`` continued in the clean clone: timing ECO (slew and hold repair, six router iterations), GDS,
+       full sign-off (OPEN)
+     - +7.7
+     - 0
+     - -14.2 (fast)
+     - 0
+     - 196 router markers, all at the tiles' edges; 36 DRC
+     - 50,147
+     - 6,900.4 (the top's own cells)
+     - :doc:`top_08_eco`
+   * - top-09
+     - ran_top, grid with a 1 um halo around the tiles
+     - global route (trial from the grid stage, 4 threads)
+     - -3.7 (global routes)
+     - -8.2
+     - -22.4 (fast)
+     - 0
+     - n/a
+     - 48,937
+     - 6,809.9 (the top's own cells)
+     - :doc:`top_09_grid_halo`

@@ -17,16 +17,16 @@ ran_tile,timed_endpoints,31161
 ran_tile,wire_length_um,190398
 ran_top,bench_virus_end_ns,989
 ran_top,bench_virus_start_ns,590
-ran_top,cell_area_um2,6809.79
+ran_top,cell_area_um2,6900.44
 ran_top,core_area_um2,78488.9
 ran_top,die_area_um2,78955.4
 ran_top,excepted_endpoints,1028
 ran_top,exceptions,14
-ran_top,hold_slack_ns,-0.020574
+ran_top,hold_slack_ns,-0.014201
 ran_top,max_delays_ns,1
 ran_top,period_ns,1
-ran_top,power_mw,118.18
-ran_top,setup_slack_ns,0.009531
+ran_top,power_mw,118.232
+ran_top,setup_slack_ns,0.007712
 ran_top,synth_cells,27370
 ran_top,timed_endpoints,60738
-ran_top,wire_length_um,415074
+ran_top,wire_length_um,416722

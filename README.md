@@ -8,7 +8,7 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 <img src="doc/images/ran_top_routed.png" width="600" alt="ran_top after detailed routing">
 
-`ran_top` after detailed routing (run top-07), 431.9 x 182.8 um: the routed hub column in the middle, the eight
+`ran_top` after its timing ECO and detailed routing (run top-08), 431.9 x 182.8 um: the routed hub column in the middle, the eight
 tiles as black blocks on either side, and the M7 leaf port wires in the channels between them.
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
@@ -17,13 +17,14 @@ tiles as black blocks on either side, and the M7 leaf port wires in the channels
 
 **Status: the tile is signed off; the top is not.** The first full pass has taken both levels to GDS and run the
 full `signoff run` on each, and `make signoff` has run to its end from a clean checkout: runs tile-09 (the tile),
-top-06 (the top to its tree) and top-07 (the top's routing, finish, both sign-off runs and the own checks), in one
-clone that was brought forward between sessions to commits whose changed files the kept stages did not read.
-`ran_tile` says SIGNOFF PASS (run tile-09, again in run top-07). `ran_top` meets setup (+9.5 ps) and IR drop
-(1.35% and 1.73% against 1.9%), and misses hold by up to 20.6 ps, 217 slew limits, one clock slew, and is not
-clean in routing, LVS (95 shorts) and DRC, since its detailed router was stopped after three iterations with
-2,342 markers (run top-07). Its sign-off verdict is SIGNOFF OPEN: every miss stands on a pending row. The last
-part of `make signoff` ran twice, since a failed own check had ended the rest in the first pass (run top-07).
+top-06 (the top to its tree), top-07 (the top's routing) and top-08 (the top's timing ECO, finish, both sign-off
+runs and the own checks), in one clone that was brought forward between sessions to commits whose changed files
+the kept stages did not read. `ran_tile` says SIGNOFF PASS (run tile-09, again in runs top-07 and top-08).
+`ran_top` meets setup (+7.7 ps) and IR drop (1.35% and 1.73% against 1.9%), and misses hold by up to 14.2 ps on 8
+endpoints, one slew limit by 2.5 ps and one clock slew by 1.5 ps; its 196 router markers, 2 LVS shorts and 36 DRC
+markers all lie at the tiles' edges, where the top's grid blocks tile pins (run top-08). Its sign-off verdict is
+SIGNOFF OPEN: every miss stands on a pending row. The grid now stops 1 um short of the tiles, which clears every
+tile pin; that grid has been built through global route (run top-09) but not yet routed in detail or signed off.
 The RTL is frozen at commit 2949619 (see the specification's RTL freeze section).
 
 ## Targets and results
@@ -31,69 +32,78 @@ The RTL is frozen at commit 2949619 (see the specification's RTL freeze section)
 Figures come from the runs named; each run's record is in `runs/`. The tile's are the sign-off command's on run
 tile-09, the tile that `make signoff` built from a clean checkout of commit 706ef70 (the tile's files are the same
 at this commit), with extracted parasitics, at the slow corner (SS) for setup and the fast corner (FF) for hold.
-The top's are the sign-off command's on run top-07: the top of `make signoff` in the same clone, to the tree by
-the flow of commit 4cbb8e1 (run top-06) and from global route on by that of commit a0ddca8, whose stage scripts
-and settings are those of this commit; sign-off and own checks by commit 0d1359c.
+The top's are the sign-off command's on run top-08: the top of `make signoff` in the same clone, to the tree by
+the flow of commit 4cbb8e1 (run top-06), its routing by that of commit a0ddca8 (run top-07), and its timing ECO,
+finish, sign-off and own checks by that of commit 23ffc47. This commit's grid stage differs from theirs (the 1 um
+halo around the tiles, run top-09), so `make` here builds a top that no run has routed yet.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile +11.5 ps; top +9.5 ps | tile-09, top-07 |
-| Hold | at every corner | tile +0.6 ps at FF, +14.4 ps at SS; top -20.1 ps at FF (347 endpoints), -20.6 ps at TT (26), -17.4 ps at SS (5) | tile-09, top-07 |
-| Shift mode | setup and hold | tile: setup +5,439 ps, hold as in func; top: setup +339.1 ps, hold as in func | tile-09, top-07 |
-| Slew | Liberty limits | tile: none over; top: 217 pins over 320 ps at SS, worst 470 ps, on hub logic nets | tile-09, top-07 |
-| Clock slew | 60 ps | tile 24.2 ps; top one pin of 8,120 at 61.0 ps (TT) | tile-09, top-07 |
-| Port-register skew | sign-off's clock check | tile 20.7 ps; top 39.3 ps (core clock, at most 50), 14.2 ps (host clock) | tile-09, top-07 |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile +11.5 ps; top +7.7 ps | tile-09, top-08 |
+| Hold | at every corner | tile +0.6 ps at FF, +14.4 ps at SS; top -14.2 ps at FF (8 endpoints), -11.4 ps at TT (3), -2.4 ps at SS (1), against -20.1 ps at FF on 347 before the ECO (top-07) | tile-09, top-08 |
+| Shift mode | setup and hold | tile: setup +5,439 ps, hold as in func; top: setup +339.0 ps, hold as in func | tile-09, top-08 |
+| Slew | Liberty limits | tile: none over; top: one pin at 322.5 ps at SS, against 217 pins (worst 470 ps) before the ECO (top-07) | tile-09, top-08 |
+| Clock slew | 60 ps | tile 24.2 ps; top one pin of 8,120 at 61.5 ps (TT) | tile-09, top-08 |
+| Port-register skew | sign-off's clock check | tile 20.7 ps; top 41.1 ps (core clock, at most 50), 14.2 ps (host clock) | tile-09, top-08 |
 | Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 27,606 placed and routed with tree and hold buffers | tile-09 |
-| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized (sign-off's count), 48,923 routed with tree and hold buffers | top-07 |
+| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized (sign-off's count), 50,147 routed with tree, hold and ECO buffers | top-08 |
 | Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at the floorplan, 60.5% placed, 68.4% routed | tile-03, tile-09 |
-| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-07, `make measure` |
-| SLVT share | at most 28% of cells | tile 14.45%, top 7.62% (routed) | top-07, `make measure-final` |
-| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains of the final top netlist (54,368 flip-flops) and the 8 of the final tile (5,781) shift correctly | top-07, `make scan` |
+| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-08, `make measure` |
+| SLVT share | at most 28% of cells | tile 14.45%, top 7.52% (routed) | top-08, `make measure-final` |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains of the final top netlist (54,368 flip-flops) and the 8 of the final tile (5,781) shift correctly | top-08, `make scan` |
 | Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-09 |
 | Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-09 |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 20 | `make ci`, tile-09, top-07 |
-| Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | tile-09, top-07 |
-| Power | at the workload | tile 9.52 mW (3.50 mW of clock in tile-08); top 118.2 mW | tile-09, top-07 |
-| IR drop | 0.5% tile, 1.9% top | tile 0.33%; top 1.35% VDD, 1.73% VSS (worst at the write-combine SRAMs), per tile instance 1.13 to 1.28% VDD and 1.20 to 1.29% VSS; on the grid before the change 2.87% and 3.76% (top-04) | tile-09, top-07 |
-| DRC, LVS, router | clean | tile: 0 router markers, DRC and LVS pass (tile-09); top: 2,342 router markers after three iterations, 1,812 in sign-off's routing check (185 shorts), 95 LVS shorts, 151 DRC markers | tile-09, top-07 |
-| Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.8 ps fast; hold -17.4 ps slow, -20.1 ps fast, the top's own scan hops. shift: setup +817.2 and +908.1 ps, hold +19.4 and +2.1 ps | `make flat-timing` on top-07 and tile-09 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 20 | `make ci`, tile-09, top-08 |
+| Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | tile-09, top-08 |
+| Power | at the workload | tile 9.52 mW (3.50 mW of clock in tile-08); top 118.2 mW | tile-09, top-08 |
+| IR drop | 0.5% tile, 1.9% top | tile 0.33%; top 1.35% VDD, 1.73% VSS (worst at the write-combine SRAMs), per tile instance 1.13 to 1.28% VDD and 1.20 to 1.29% VSS; on the grid before the change 2.87% and 3.76% (top-04) | tile-09, top-08 |
+| DRC, LVS, router | clean | tile: 0 router markers, DRC and LVS pass (tile-09); top: 196 router markers after the ECO's route, all at the tiles' edges against the top's grid, 37 of them shorts; 2 LVS shorts; 36 DRC markers; against 2,342 markers, 95 LVS shorts and 151 DRC markers before the ECO (top-07) | tile-09, top-08 |
+| Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.4 ps fast; hold -2.4 ps slow (2 endpoints), -14.2 ps fast (18), the top's own scan hops. shift: setup +817.4 and +908.2 ps, hold +21.4 and +5.2 ps | `make flat-timing` on top-08 and tile-09 |
 
 ## Open
 
-- Top routing: the detailed router was stopped after three iterations with 2,342 markers, 2,117 of them in the hub
-  column (run top-07), so the top's LVS finds 95 shorts and its DRC and routing checks fail. No marker is on M7
-  any more (498 in run top-04). The three iterations took 84.8 minutes with 12 threads; the full route runs to
-  the router's default of 64 iterations (`make ran_top-route`), which no run has reached at the top.
-- Top hold: -20.6 ps at TT and -20.1 ps at FF on up to 347 endpoints, scan inputs in the reorder buffer, in both
-  modes (run top-07). The top repairs hold only at its tree stage; routing the clocks on M4 to M7 held the global
-  routes at -4.2 ps (slow) and -20.5 ps (fast), and the routing stage's setup repair then took slow hold to -29.2
-  ps. A hold repair on the routed top (an ECO stage) is not built; the threshold-voltage ECO's hold phase had not
-  ended after an hour on run top-04. The worst hold paths are scan hops between clock-gate branches of the hub,
-  which are not balanced against each other (39 ps early to 29 ps late at the tree stage); the builder's level
-  balancing and delay buffers in front of the gates were tried and did not help (run top-05).
-- Top slew: 217 pins over 320 ps at SS (worst 470 ps) on hub logic nets driven by small cells, since the top
-  repairs slew only at placement; one clock pin at 61.0 ps against 60 ps at TT (run top-07).
-- Top setup holds +9.5 ps at sign-off (run top-07), with an 80 ps margin at the top's repairs. A rewrite of the
+- Top routing: after the timing ECO's route, 196 router markers remain (run top-08), every one within 0.5 um of a
+  tile's edge and 166 against the top's grid, whose M5 straps in the channels and M6 straps in the hub column end
+  0.1 um from the tiles in line with 514 M5 and 42 M6 tile pins. They give the top's 2 LVS shorts, 37 shorts and
+  196 violations in sign-off's routing check, and its 36 DRC markers. The grid stage now keeps its straps 1 um
+  from the tiles, which leaves no tile pin blocked and gave no global-route overflow and slightly better timing
+  (run top-09); the top is to be routed and signed off again from that grid. The routing stage ran its router for
+  three iterations only (run top-07); the ECO's router took the markers from 2,342 to 196 in six (run top-08).
+- Top hold: -14.2 ps at FF, -11.4 ps at TT and -2.4 ps at SS on 8, 3 and 1 endpoints, scan inputs in the tag check
+  and the reorder buffer, in both modes (run top-08). The timing ECO (`make ran_top-eco`) repaired hold to +3.8 ps
+  at FF by its own timing, in which its 1,138 new buffers' nets have no wire, and its router's first iterations
+  went over the whole top again, so that the extracted result moved. A larger hold margin or a second ECO pass is the
+  next step. A threshold-voltage ECO on the ECO's database took fast hold to -7.3 ps but raised the slew on the
+  tiles' reset pins to 610 ps, and is not in the flow (run top-08).
+- The ECO's detailed route stopped with DRT-1231 (a pin without access point) in its iteration 14 and wrote no
+  database; the stage now stops its router after iteration 5 (`TOP_ECO_DROUTE_END_ITER`), where the markers had
+  levelled off (run top-08).
+- Top slew: one pin at 322.5 ps against 320 ps at SS after the ECO (217 pins in run top-07); one clock pin at 61.5
+  ps against 60 ps at TT, on a net whose BUFx12f drives 15.6 fF of wire, since no stage after the tree repairs
+  clock nets (run top-08).
+- Top setup holds +7.7 ps at sign-off (run top-08), with an 80 ps margin at the top's repairs. A rewrite of the
   response merge's select was proven equal to the frozen RTL but took the hub to 29,444 cells against its 28,000
   ceiling, and was not kept (run top-05).
 - The own IR map (uniform input activity 0.5, the routed tile's power, an upper bound at about four times the
-  workload's power) reads 6.80% at worst (u_tile4's VDD) and 3.57% on the hub on the finished top (run top-07), against 16.6% before the grid change (run
+  workload's power) reads 6.80% at worst (u_tile4's VDD) and 3.57% on the hub on the finished top (run top-08, as in run top-07), against 16.6% before the grid change (run
   top-04); sign-off's drop at the workload passes.
 - Tile margins are thin: setup +11.5 ps and hold +0.6 ps at sign-off (run tile-09).
 - Hold repair at the top needs about 6,800 buffers at the tree stage (runs top-05 and top-06), mostly on scan-in
   pins of flops on different clock-gate branches, and the tile about 3,200. Stitching each chain along one
   clock-gate branch would remove most of them.
 - Detailed routing is slow at the top: 25, 33 and 24 minutes for its first three iterations with 12 threads (run
-  top-07); the tile's whole route took 68 minutes in run tile-09. The routing ECO (`make ran_tile-eco`) reroutes
+  top-07), and the ECO's router goes over the whole top again in its first three (54.6 minutes, run top-08); the
+  tile's whole route took 68 minutes in run tile-09. The tile's routing ECO (`make ran_tile-eco`) also reroutes
   the whole tile even with unchanged cells locked (run tile-07).
 - `make signoff` has run to its end only across sessions, in one clone brought forward between them (runs tile-09,
-  top-06 and top-07), and with the top's detailed router stopped after three iterations; no single uninterrupted
-  run from an empty clone exists. Its stage rules depend on their scripts and inputs but not on the settings in
+  top-06, top-07 and top-08), with the top's detailed router stopped after three iterations and the ECO's stage run
+  in a build folder of its own from the same inputs; no single uninterrupted run from an empty clone exists, and
+  none of this commit's grid. Its stage rules depend on their scripts and inputs but not on the settings in
   `flow/*.mk`, so a changed setting alone does not rebuild a stage.
 - `flow/scripts/top_route.tcl` repeats the first half of the tile's `route.tcl`, so that the signed-off tile is
   not rebuilt by a change to the top's stage; the two are to be folded together at the tile's next rebuild.
-- The hub is about 49,000 cells after the tree and repairs against the plan's 14,000 (27,383 synthesized). The
+- The hub is 50,147 cells after the tree, repairs and the ECO against the plan's 14,000 (27,383 synthesized). The
   per-tile response FIFOs, the reorder buffer's valid and status flip-flops and the host FIFOs hold most of its
   8,112 flip-flops.
 - 48 of the 64 leaf ports end on M7 pins inside the channels between tiles (see the integration notes). Routing
@@ -103,7 +113,7 @@ and settings are those of this commit; sign-off and own checks by commit 0d1359c
 - Port-register skew is judged by the sign-off command's clock check (20.7 ps in the tile, run tile-09), so the
   project has no script of its own for it.
 - The hub's reset distribution to tiles 4 and 5 (`tile_rst_n`) read -70 ps in flat timing on placement stand-ins;
-  flat timing of the routed levels (runs top-07 and tile-09) finds no setup miss anywhere.
+  flat timing of the routed levels (runs top-08 and tile-09) finds no setup miss anywhere.
 
 ## Using the repository
 
@@ -124,7 +134,8 @@ only, `rumur`.
 | `make ran_tile-eco` | the timing ECO by repair and a new detailed route; `TILE_ECO=1` makes `ran_tile-final` read it instead |
 | `make ran_tile-routed-views` | the routed tile's LEF, GDS and Liberty at the slow, typical and fast corners, for the top |
 | `make ran_top-cts`, `ran_top-global-route`, `ran_top-route`, `ran_top-final` | the same stages for the top; `TOP_DROUTE_END_ITER` stops the detailed router after that iteration, counted from 0 (run top-04 used 1, run top-07 used 2) |
-| `make ran_top-eco-vt` | the threshold-voltage ECO on the routed top (the finish does not read it yet) |
+| `make ran_top-eco` | the timing ECO on the routed top: slew and hold repair on the extracted wires, then the detailed router again from the routed database, to iteration `TOP_ECO_DROUTE_END_ITER` (5); `ran_top-final` reads its result (`TOP_ECO=0` reads the routing stage's) |
+| `make ran_top-eco-vt` | the threshold-voltage ECO on the routed top (the finish does not read it) |
 | `make ran_tile-routed-image`, `make ran_top-routed-image` | the pictures of the routed levels |
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/LEVEL/handoff` |
 | `make signoff` | both levels to their hand-off views, `signoff run` on each, then every own check, each step whatever the one before it gave; the summary is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
