@@ -76,11 +76,11 @@ Every one of the 196 markers lies within 0.5 um of a tile's edge: 127 on the til
 edges that face the hub. 166 of them are between a signal wire and a VDD or VSS shape of the top's grid; 37 are
 shorts (12 on M5, 25 on M6), the rest spacing and end-of-line rules on M4 to M6.
 
-The cause is the top's grid. Its M5 straps in the channels and its M6 straps in the hub column run up to within
-0.1 um of the tiles, in line with the tiles' pins: M5 pins on the long edges and M6 pins on the edge that faces the
-hub. A measurement on the top's grid database counts 514 of the tiles' 12,608 M5 pins and 42 of their 872 M6 pins with
-a grid shape of their own layer within 1 um outside the pin. Run top-09 tries a 1 um halo around the tiles at the
-grid stage, which leaves none blocked.
+The cause is the top's grid. Its M5 straps in the channels and its M6 straps in the hub column run up to within 0.1
+um of the tiles, in line with the tiles' pins: M5 pins on the long edges and M6 pins on the edge that faces the
+hub. A measurement on the top's grid database counts 514 of the tiles' 12,608 M5 pins and 42 of their 872 M6 pins
+with a grid shape of their own layer within 1 um outside the pin. Run top-09 tries a 1 um halo around the tiles at
+the grid stage, which leaves none blocked.
 
 Timing after the ECO
 --------------------
@@ -116,8 +116,9 @@ electrical, each item on a pending row; the record check was not applicable, sin
 Hold is the same in both modes. The worst hold path runs from the reorder buffer's head select into a scan input
 of the tag check (``u_hub.u_reorder.head_select[45]`` to ``u_hub.u_tag_check.outstanding[124]``, SI). The one pin
 over the slew limit is ``_29787_/B1``. The two LVS shorts join VDD to three leaf port nets at u_tile2's lower edge,
-and VSS to three ``hub_req_data`` nets at u_tile4's edge that faces the hub. The DRC markers (M5.AUX.3, M5.S.2,
-M6.AUX.3 and M6.S.1) lie at the same edges. The worst drop per tile instance reads as in run top-07, to the
+and VSS to three ``hub_req_data`` nets at u_tile4's edge that faces the hub. The 36 DRC markers (M5.AUX.3, M5.S.2,
+M6.AUX.3 and M6.S.1), on the 168 windows that the deck ran on as in run top-07, lie within 0.5 um of the same
+edges. The worst drop per tile instance reads as in run top-07, to the
 hundredth of a percent (1.13 to 1.28% on VDD, 1.20 to 1.29% on VSS), and the hub's as 1.09% on both rails.
 
 Own checks
@@ -157,9 +158,10 @@ Why hold is still missed
 ------------------------
 
 The hold repair saw +3.8 ps at the fast corner, and the finished top reads -14.2 ps there. The repair timed its
-new nets without wires, and the detailed router's first iterations went over the whole top, each about as long
-as the routing stage's, with 6,871 markers after iteration 0 against 2,342 left by the routing stage; the wire
-length moved from 415,074 to 416,722 um, so wires that the repair had timed as extracted changed too. The worst endpoints after the ECO are not those before it: scan inputs in the tag check and the reorder
-buffer (``u_hub.u_tag_check.outstanding[124]``, ``u_hub.u_reorder.retire``), where run top-07's were the reorder
-buffer's stored entries. A hold margin that covers the reroute, or a second pass of the ECO on this database, is
-the next step.
+new nets without wires, and the detailed router's first iterations went over the whole top, each about as long as
+the routing stage's, with 6,871 markers after iteration 0 against 2,342 left by the routing stage; the wire length
+moved from 415,074 to 416,722 um, so wires that the repair had timed as extracted changed too. The worst endpoints
+after the ECO are not those before it: scan inputs in the tag check and the reorder buffer
+(``u_hub.u_tag_check.outstanding[124]``, ``u_hub.u_reorder.retire``), where run top-07's were the reorder buffer's
+stored entries. A hold margin that covers the reroute, or a second pass of the ECO on this database, is the next
+step.
