@@ -33,3 +33,8 @@ min = 1000
 [[goal]]
 figure = "bench_rsp_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: the 5:1 strip at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6550

@@ -47,3 +47,8 @@ output_ns = [0.0, 0.400]
 fakeram7_128x64 = 3.0
 fakeram7_256x32 = 3.0
 fakeram_256x64 = 3.0
+
+# Outline fixed at RTL freeze: two stacks of four tiles with channels of at most 10 um, and the hub column
+[[goal]]
+figure = "die_area_um2"
+max = 80000
