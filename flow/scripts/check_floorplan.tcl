@@ -10,32 +10,7 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
 }
 
-# Read the listed misses, whose keys name this check as DESIGN-floorplan/ITEM
-set pending {}
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+(.*)$} [string trim $line] -> key reason]} {
-      dict set pending $key $reason
-    }
-  }
-  close $file
-}
-
-# A listed miss is still printed, as OPEN, and does not fail the check
-set failures 0
-proc verdict {passed item words} {
-  global failures pending
-  set key "$::env(DESIGN_NAME)-floorplan/$item"
-  if {$passed} {
-    puts "PASS $item: $words"
-  } elseif {[dict exists $pending $key]} {
-    puts "OPEN $item: $words (listed: [dict get $pending $key])"
-  } else {
-    puts "FAIL $item: $words"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 set tech [ord::get_db_tech]
 set die [[block] getDieArea]
