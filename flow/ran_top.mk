@@ -158,3 +158,39 @@ TOP_EARLY_INPUT ?= $(TOP_BUILD)/detail_place.odb
 TOP_EARLY_FLAGS ?=
 ran_top-early: $(TOP_EARLY_INPUT)
 	signoff run signoff/ran_top.toml --early $(TOP_EARLY_INPUT) $(TOP_EARLY_FLAGS) --out $(BUILD)/signoff_early_top
+
+# Floorplan and scan targets, each group on the first stage's database that has it
+# The pins stage fixes the outline, macros, keep-outs, pins and layers; the chains exist from the stitch stage on.
+TOP_CHECK_FLOORPLAN := TARGETS=flow/ran_top/targets.tcl openroad -no_init -exit -threads $(TOP_THREADS) flow/scripts/check_top_floorplan.tcl
+TOP_CHECK_SCRIPTS := flow/scripts/check_top_floorplan.tcl flow/scripts/verdict.tcl flow/ran_top/targets.tcl signoff/ran_top.limits.toml
+
+.PHONY: ran_top-check-pins ran_top-check-scan ran_top-check-floorplan ran_top-check-floorplan-bad ran_top-ci
+
+ran_top-check-pins: $(TOP_BUILD)/pins.odb $(TOP_CHECK_SCRIPTS)
+	mkdir -p $(TOP_LOGS)
+	CHECK_GROUPS="outline macros keepout pins layers" STAGE_INPUT=$< $(TOP_CHECK_FLOORPLAN) \
+		2>&1 | tee $(TOP_LOGS)/check_floorplan_pins.log; test $${PIPESTATUS[0]} -eq 0
+
+ran_top-check-scan: $(TOP_BUILD)/stitch.odb $(TOP_CHECK_SCRIPTS)
+	mkdir -p $(TOP_LOGS)
+	CHECK_GROUPS=scan STAGE_INPUT=$< $(TOP_CHECK_FLOORPLAN) \
+		2>&1 | tee $(TOP_LOGS)/check_floorplan_stitch.log; test $${PIPESTATUS[0]} -eq 0
+
+ran_top-check-floorplan: ran_top-check-pins ran_top-check-scan
+
+# The check must fail on a top with a leaf pin off the die edge, a tile turned the wrong way and a cut chain
+ran_top-check-floorplan-bad: $(TOP_BUILD)/stitch.odb $(TOP_CHECK_SCRIPTS) tests/cases/ran_top_bad_floorplan.tcl
+	mkdir -p $(TOP_LOGS)
+	if CHECK_GROUPS="outline macros pins layers scan" CASE=tests/cases/ran_top_bad_floorplan.tcl STAGE_INPUT=$< $(TOP_CHECK_FLOORPLAN) \
+		> $(TOP_LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check_top_floorplan passed a bad floorplan"; exit 1; fi
+	grep "^FAIL" $(TOP_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL pins/leaf/outer:" $(TOP_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL macro/u_tile2:" $(TOP_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL scan/chain9:" $(TOP_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL scan/coverage:" $(TOP_LOGS)/check_floorplan_bad.log
+	grep -q "^FLOORPLAN FAIL" $(TOP_LOGS)/check_floorplan_bad.log
+	echo "check_top_floorplan failed on the bad floorplan, as it must"
+
+# CI: through scan stitching, then the checks
+ran_top-ci: ran_top-check-floorplan ran_top-check-floorplan-bad
