@@ -43,12 +43,12 @@ ci-function-top:
 	signoff run signoff/ran_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_top
 
 # Tile flow through global placement with its checks, the top's synthesis beside it, then the top's early
-# sign-off with the placed tile's views
+# sign-off with the placed tile's views beside the top's flow through scan stitching with its checks
 ci-flow:
 	$(MAKE) --no-print-directory -j 2 ran_tile-ci ran_top-synth TILE_THREADS=$(THREADS) TOP_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory ran_tile-views TILE_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory ran_top-early TOP_EARLY_INPUT=$(BUILD)/ran_top/synth.v \
-		TOP_EARLY_FLAGS="-D tile_views=$(BUILD)/ran_tile/placed_views"
+	$(MAKE) --no-print-directory -j 2 ran_top-early ran_top-ci TOP_THREADS=$(THREADS) \
+		TOP_EARLY_INPUT=$(BUILD)/ran_top/synth.v TOP_EARLY_FLAGS="-D tile_views=$(BUILD)/ran_tile/placed_views"
 
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-tile ci-function-top ci-flow xcheck
