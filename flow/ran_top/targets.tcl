@@ -62,7 +62,7 @@ set target(chains) 13
 set target(tile_chains) {0 1 2 3 4 5 6 7}
 set target(tile_order) {0 1 2 3 4 5 6 7}
 set target(balanced_chains) {8 9 10 11}
-set target(balance_flops) 2
+set target(balance_flops) 4
 set target(clock_gate_pattern) ICG*
 set target(tile_clock_pin) core_clk
 
