@@ -36,8 +36,9 @@ model:
 	models/run.sh
 
 # Function checks of each level, with mutants and coverage
+# The goals wait for make signoff, since the outline goal needs a layout.
 ci-function-tile:
-	signoff run signoff/ran_tile.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(BUILD)/signoff/ci_function_tile
+	signoff run signoff/ran_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_tile
 
 ci-function-top:
 	signoff run signoff/ran_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_top
