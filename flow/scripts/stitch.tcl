@@ -96,24 +96,92 @@ foreach inst [[block] getInsts] {
   dict lappend domains $root $inst
 }
 
-# Chains of each domain in bands from south to north
-# Each chain runs east along the upper half of its band and back west along the lower half,
-# so that it starts and ends at the hub edge where its ports are.
+# Position of a cell along the chains' U
+# The U leaves the port side on one half of the flops' box, runs to the far side and comes back on the other
+# half, so that the first and last chains start and end near their ports.
+proc tour_position {inst} {
+  global tour
+  set along [center $inst [dict get $tour along]]
+  set across [center $inst [dict get $tour across]]
+  set distance [expr {abs($along - [dict get $tour port])}]
+  if {$across >= [dict get $tour middle]} {
+    return $distance
+  }
+  return [expr {2 * [dict get $tour length] - $distance}]
+}
+
+# Chains of each domain, one clock-gate branch at a time
+# A hop between flops on different clock-gate branches sees their skew after the tree, which cost about 3,200
+# hold buffers per tile and 6,800 at the top with chains in placement bands (runs top-05 and top-06). The
+# branches are ordered along a U from the ports and back, their flops along the same U, and the sequence is cut
+# into equal chains, so that a hop crosses branches only at a branch's end or a chain's start.
 foreach domain $::env(SCAN_DOMAINS) {
   lassign [split $domain :] clock first count
   if {![dict exists $domains $clock]} {
     error "no scan flop is clocked from $clock"
   }
-  set flops [lsort -command {apply {{a b} {expr {[center $a y] - [center $b y]}}}} [dict get $domains $clock]]
+  set flops [dict get $domains $clock]
   dict unset domains $clock
-  set total [llength $flops]
-  for {set band 0} {$band < $count} {incr band} {
-    set chain [expr {$first + $band}]
-    set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set lower [lsort -command {apply {{a b} {expr {[center $b x] - [center $a x]}}}} [lrange $members 0 [expr {$half - 1}]]]
-    set upper [lsort -command {apply {{a b} {expr {[center $a x] - [center $b x]}}}} [lrange $members $half end]]
-    set order [concat $upper $lower]
+
+  # Lay the U out from the side of the flops' box nearest to the chains' ports
+  set x_values {}
+  set y_values {}
+  foreach flop $flops {
+    lappend x_values [center $flop x]
+    lappend y_values [center $flop y]
+  }
+  set x_values [lsort -integer $x_values]
+  set y_values [lsort -integer $y_values]
+  set west [lindex $x_values 0]
+  set east [lindex $x_values end]
+  set south [lindex $y_values 0]
+  set north [lindex $y_values end]
+  set port_box [[[block] findBTerm "$::env(SCAN_IN_PORT)\[$first\]"] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set gaps [dict create west [expr {abs($port_x - $west)}] east [expr {abs($port_x - $east)}] \
+    south [expr {abs($port_y - $south)}] north [expr {abs($port_y - $north)}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+  if {$side in {west east}} {
+    set tour [dict create along x across y port [set $side] length [expr {$east - $west}] middle [expr {($south + $north) / 2}]]
+  } else {
+    set tour [dict create along y across x port [set $side] length [expr {$north - $south}] middle [expr {($west + $east) / 2}]]
+  }
+
+  # Group the flops by the net on their clock pin, one net per clock-gate branch
+  set branches {}
+  foreach flop $flops {
+    set position [tour_position $flop]
+    dict lappend branches [[[$flop findITerm $::env(SCAN_CLOCK_PIN)] getNet] getName] [list $position $flop]
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] [lsort -real -index 0 $members]]
+  }
+  set sequence {}
+  foreach branch [lsort -real -index 0 $keyed] {
+    foreach member [lindex $branch 1] {
+      lappend sequence [lindex $member 1]
+    }
+  }
+  puts "Domain $clock: [llength $sequence] flops on [dict size $branches] clock-gate branches, U from the $side side"
+
+  # Cut the sequence into equal chains
+  set total [llength $sequence]
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [expr {$first + $index}]
+    set order [lrange $sequence [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set crossings 0
+    for {set hop 1} {$hop < [llength $order]} {incr hop} {
+      set pin $::env(SCAN_CLOCK_PIN)
+      if {[[[lindex $order $hop] findITerm $pin] getNet] ne [[[lindex $order [expr {$hop - 1}]] findITerm $pin] getNet]} {
+        incr crossings
+      }
+    }
 
     set previous [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
     foreach flop $order {
@@ -135,7 +203,7 @@ foreach domain $::env(SCAN_DOMAINS) {
     $out_port connect $port_net
     $buffer setLocation [[$out_port getBBox] xMin] [[$out_port getBBox] yMin]
     $buffer setPlacementStatus PLACED
-    puts "Chain $chain: $clock, [llength $order] flops"
+    puts "Chain $chain: $clock, [llength $order] flops, $crossings hops between clock-gate branches"
   }
 }
 if {[dict size $domains]} {
