@@ -420,6 +420,31 @@ Inside the hub the units exchange these streams, all in the core domain with val
 A response whose tag has no outstanding record, or whose tile differs from the record's, is dropped and counted
 in ``HUB_DROPS``.
 
+Hub size
+~~~~~~~~
+
+The plan estimated the hub at 14,000 cells. Synthesis gives 27,370 cells, of which 8,120 are flip-flops (run
+top-06), because the hub keeps its queues, valid bits and status bits in flip-flops and not in the SRAMs. The
+rest, about 2.4 cells per flip-flop, is the logic that selects, compares and steers them. The count stays under
+the ceiling of 28,000 cells, twice the estimate.
+
+.. table:: Hub flip-flops by unit
+
+   ================= =========== ===============================================================================
+   Unit              Flip-flops  Main registers
+   ================= =========== ===============================================================================
+   ``ran_rsp_merge`` 2,625       8 tiles x 4 response entries x 74 bits (2,368), pointers and credits
+   ``ran_host_if``   1,737       request FIFO 8 x 128 bits (1,024), response FIFO 8 x 66 bits (528), host
+                                 response register (64)
+   ``ran_rob``       1,054       2 status bits (512), a stored bit (256) and a head select bit (256) per reorder
+                                 slot
+   ``ran_issue``     985         one 118-bit request register per tile (944), request credits (32)
+   ``ran_wcb``       972         age and valid bits of the buffer's 128 groups (512), lookup and update pipeline
+   ``ran_tag_table`` 412         an outstanding bit per tag (256), check and output registers (156)
+   ``ran_cfg``       312         base and limit of 8 tile ranges (288), drop counter and enables
+   ``ran_mbist``     23          address, element and status
+   ================= =========== ===============================================================================
+
 Floorplan
 ---------
 
