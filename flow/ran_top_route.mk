@@ -26,6 +26,7 @@ $(TOP_ROUTE_TARGETS): export HOLD_BUFFER_PERCENT = 30
 # The top's routing stage (flow/scripts/top_route.tcl) repairs setup only and routes the changed nets again
 # incrementally; hold after routing is left to the timing ECO below. Clock nets are routed on M4 to M7.
 $(TOP_ROUTE_TARGETS): export CLOCK_MIN_ROUTING_LAYER = M4
+$(TOP_ROUTE_TARGETS): export ROUTE_M7_ADJUSTMENT = 0
 # ASAP7 has no antenna rules
 $(TOP_ROUTE_TARGETS): export ANTENNA_RULES = 0
 # The router's default is 64 iterations. A run can stop it earlier (TOP_DROUTE_END_ITER, counted from 0): its first

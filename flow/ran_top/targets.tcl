@@ -39,8 +39,10 @@ set target(hub_layers) {M5}
 
 # Leaf ports on the die edge of their tile's half, within the tile's column
 # The layer is M5 where the tile's own leaf edge lies on that die edge and M7 where the pins must cross the stack.
+# Pins of an inner leaf edge may instead lie on the stack's outer edge, in line with their channel.
 set target(leaf_side) {0 north 1 north 2 south 3 south 4 south 5 south 6 north 7 north}
 set target(leaf_layers) {outer M5 inner M7}
+set target(leaf_escape_layers) {M2 M4 M6}
 
 # Tile and tile pin of one bit of a top-level leaf port
 proc leaf_pin {port} {

@@ -260,6 +260,30 @@ proc pin_fault {box side layers from to} {
   return ""
 }
 
+# The channel beside a tile's leaf edge, from the tile edge to the next tile of its stack
+proc leaf_channel {number edge} {
+  global tiles
+  set box [[dict get $tiles $number] getBBox]
+  set edge_y [expr {$edge eq "north" ? [$box yMax] : [$box yMin]}]
+  set far ""
+  dict for {other inst} $tiles {
+    set other_box [$inst getBBox]
+    if {$other == $number || [$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} {
+      continue
+    }
+    if {$edge eq "north" && [$other_box yMin] >= $edge_y && ($far eq "" || [$other_box yMin] < $far)} {
+      set far [$other_box yMin]
+    }
+    if {$edge eq "south" && [$other_box yMax] <= $edge_y && ($far eq "" || [$other_box yMax] > $far)} {
+      set far [$other_box yMax]
+    }
+  }
+  if {$far eq ""} {
+    return ""
+  }
+  return [list [expr {min($edge_y, $far)}] [expr {max($edge_y, $far)}]]
+}
+
 proc pin_place {box} {
   format "%s at (%.3f, %.3f)" [[$box getTechLayer] getName] \
     [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -346,6 +370,21 @@ if {"pins" in $groups} {
       if {$fault eq ""} {
         set fault [pin_fault $box $side $layer [$tile_box xMin] [$tile_box xMax]]
         set where [pin_place $box]
+
+        # A pin of an inner leaf edge may instead leave along its channel to the stack's outer edge
+        if {$fault ne "" && $class eq "inner"} {
+          set channel [leaf_channel $number $tile_edge]
+          if {$channel ne ""} {
+            foreach {tile_number orientation stack place} $target(tiles) {
+              if {$tile_number == $number} {
+                break
+              }
+            }
+            if {[pin_fault $box $stack $target(leaf_escape_layers) {*}$channel] eq ""} {
+              set fault ""
+            }
+          }
+        }
       }
     }
     if {$fault ne ""} {

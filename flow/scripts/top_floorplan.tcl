@@ -12,8 +12,27 @@ read_constraints
 # Drop the synthesis buffers, since repair after placement buffers for the real wires
 remove_buffers
 
-# Buffer the ports, so that each leaf port's buffer can sit beside its pin
+# Buffer the host port
 buffer_ports
+
+# Take the buffers off the leaf ports
+# A leaf port's wire runs from its tile pin over the tiles to the die edge, where no cell can stand beside it.
+set leaf_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match leaf_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "ran_tile"} {
+      lappend leaf_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $leaf_buffers] == 0} {
+  error "buffer_ports gave the leaf ports no buffer"
+}
+remove_buffers {*}$leaf_buffers
+puts "Removed [llength $leaf_buffers] leaf port buffers"
 
 # Tile outline
 set tile [[ord::get_db] findMaster ran_tile]

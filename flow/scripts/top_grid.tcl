@@ -81,6 +81,123 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# Thin the M7 straps where the leaf wires cross the outer tiles
+# The M7 tracks over an outer tile and its inner channel carry the wires of three leaf edges to the die edge.
+# Keeping every GRID_M7_TILE_STEP-th pair of straps there frees the tracks for them. The straps over the inner
+# tiles and the hub column stay whole, and each kept piece of a cut strap still meets the M8 mesh every 5 um.
+set step $::env(GRID_M7_TILE_STEP)
+if {$step > 1} {
+  set regions {}
+  set die_box [[block] getDieArea]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "ran_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set beyond {}
+    set neighbor ""
+    foreach other [[block] getInsts] {
+      if {[[$other getMaster] getName] ne "ran_tile" || $other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} {
+        continue
+      }
+      lappend beyond [expr {[$other_box yMin] > [$box yMin] ? "north" : "south"}]
+      if {[$other_box yMin] > [$box yMin] && ($neighbor eq "" || [$other_box yMin] < [lindex $neighbor 0])} {
+        set neighbor [list [$other_box yMin] north [$other_box yMax]]
+      }
+      if {[$other_box yMin] < [$box yMin] && ($neighbor eq "" || [$other_box yMin] > [lindex $neighbor 0])} {
+        set neighbor [list [$other_box yMin] south [$other_box yMax]]
+      }
+    }
+    if {"north" ni $beyond} {
+      lappend regions [list [$box xMin] [$box xMax] [lindex $neighbor 2] [$die_box yMax]]
+    } elseif {"south" ni $beyond} {
+      lappend regions [list [$box xMin] [$box xMax] [$die_box yMin] [lindex $neighbor 0]]
+    }
+  }
+  set strap_origin [expr {[[[block] getCoreArea] xMin] + [dbu 2.43]}]
+  set pitch [dbu $m7_pitch]
+  set cuts {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {int(floor(($center - $strap_origin + $pitch / 4) / double($pitch))) % $step == 0} {
+          continue
+        }
+        set gaps {}
+        foreach region $regions {
+          lassign $region x_low x_high y_low y_high
+          if {$center > $x_low && $center < $x_high} {
+            lappend gaps [list $y_low $y_high]
+          }
+        }
+        if {[llength $gaps] == 0} {
+          continue
+        }
+
+        # Keep the pieces of the strap between the regions
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]] x1 y1 x2 y2 shape
+        odb::dbSBox_destroy $box
+        set from $y1
+        foreach gap [lsort -integer -index 0 $gaps] {
+          lassign $gap y_low y_high
+          if {$y_low > $from} {
+            odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M7] $x1 $from $x2 $y_low $shape
+          }
+          set from [expr {max($from, $y_high)}]
+          lappend cuts [list $x1 $x2 $y_low $y_high]
+        }
+        if {$y2 > $from} {
+          odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M7] $x1 $from $x2 $y2 $shape
+        }
+      }
+    }
+  }
+
+  # Remove the vias of the cut pieces
+  set vias 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach cut $cuts {
+          lassign $cut x1 x2 y_low y_high
+          if {$x >= $x1 && $x <= $x2 && $y >= $y_low && $y <= $y_high} {
+            odb::dbSBox_destroy $box
+            incr vias
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "Cut [llength $cuts] M7 straps over the outer tiles and removed $vias of their vias"
+}
+
 # Give the mesh layers a resistance
 # The platform has none for M8 and M9, which stops the power grid analysis of later stages, so they get the
 # extraction rules' values.

@@ -20,9 +20,12 @@ dict for {number inst} $tiles {
   }
 }
 
-# Tracks of a layer that the supply straps leave free between two heights
+# Tracks of a layer that the supply straps leave free over a stretch across them
+# A vertical layer's tracks are x values, free of straps between two heights; a horizontal layer's are y values,
+# free between two x values.
 proc free_tracks {layer_name low high} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
   set blocked {}
   foreach net [[block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -33,7 +36,12 @@ proc free_tracks {layer_name low high} {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
           continue
         }
-        if {[$box yMax] < [dbu $low] || [$box yMin] > [dbu $high]} {
+        if {$vertical} {
+          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] along_min along_max across_min across_max
+        } else {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] along_min along_max across_min across_max
+        }
+        if {$along_max <= [dbu $low] || $along_min >= [dbu $high]} {
           continue
         }
         # A strap wider than a wire needs the spacing table's wider spacing, which run top-04 showed: pins at the
@@ -41,34 +49,37 @@ proc free_tracks {layer_name low high} {
         set width [expr {min([$box getDX], [$box getDY])}]
         set run [expr {max([$box getDX], [$box getDY])}]
         set clearance [expr {[$layer getSpacing $width $run] + [$layer getWidth] / 2}]
-        lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        lappend blocked [list [expr {$across_min - $clearance}] [expr {$across_max + $clearance}]]
       }
     }
   }
   set blocked [lsort -integer -index 0 $blocked]
+  set grid [[block] findTrackGrid $layer]
   set free {}
   set next 0
-  foreach x [[[block] findTrackGrid $layer] getGridX] {
-    while {$next < [llength $blocked] && [lindex $blocked $next 1] <= $x} {
+  foreach track [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+    while {$next < [llength $blocked] && [lindex $blocked $next 1] <= $track} {
       incr next
     }
     set open 1
-    for {set other $next} {$other < [llength $blocked] && [lindex $blocked $other 0] < $x} {incr other} {
-      if {[lindex $blocked $other 1] > $x} {
+    for {set other $next} {$other < [llength $blocked] && [lindex $blocked $other 0] < $track} {incr other} {
+      if {[lindex $blocked $other 1] > $track} {
         set open 0
         break
       }
     }
     if {$open} {
-      lappend free $x
+      lappend free $track
     }
   }
   return $free
 }
 
 # The free track nearest to a coordinate that no other pin of the same row has taken
-proc take_track {tracks row x} {
-  global taken
+# With a gcell limit, a track is skipped once its global routing cell holds that many less than its free tracks,
+# so that the leaf wires over a tile spread to the router's capacity.
+proc take_track {tracks row x {gcell 0} {spare 0} {capacity {}}} {
+  global taken gcell_use gcell_free
   set low [lsearch -sorted -integer -bisect $tracks $x]
   set high [expr {$low + 1}]
   while {$low >= 0 || $high < [llength $tracks]} {
@@ -81,10 +92,28 @@ proc take_track {tracks row x} {
       set track $above
       incr high
     }
-    if {![dict exists $taken $row $track]} {
-      dict set taken $row $track 1
-      return $track
+    if {[dict exists $taken $row $track]} {
+      continue
     }
+    if {$gcell > 0} {
+      set cell [expr {$track / $gcell}]
+      if {![dict exists $gcell_free $row $cell]} {
+        set count 0
+        foreach other $capacity {
+          if {$other / $gcell == $cell} {
+            incr count
+          }
+        }
+        dict set gcell_free $row $cell $count
+      }
+      set used [expr {[dict exists $gcell_use $row $cell] ? [dict get $gcell_use $row $cell] : 0}]
+      if {$used >= [dict get $gcell_free $row $cell] - $spare} {
+        continue
+      }
+      dict set gcell_use $row $cell [expr {$used + 1}]
+    }
+    dict set taken $row $track 1
+    return $track
   }
   error "no free track left in row $row"
 }
@@ -92,13 +121,22 @@ proc take_track {tracks row x} {
 # Free tracks along the die edges and over the channels
 set die_top [[[block] getDieArea] yMax]
 set die_bottom [[[block] getDieArea] yMin]
-set offset [dbu $::env(CHANNEL_PIN_OFFSET)]
 set length $::env(PIN_LENGTH)
 set tracks(north) [free_tracks M5 [expr {$die_height - $length}] $die_height]
 set tracks(south) [free_tracks M5 0 $length]
-set tracks(channel) [free_tracks M7 0 $die_height]
-set m7_width [microns [[[ord::get_db_tech] findLayer M7] getWidth]]
+proc column_tracks {tracks column} {
+  global hub_west hub_east
+  set kept {}
+  foreach x $tracks {
+    if {($column eq "west" && $x < [dbu $hub_west]) || ($column eq "east" && $x > [dbu $hub_east])} {
+      lappend kept $x
+    }
+  }
+  return $kept
+}
 set taken {}
+set gcell_use {}
+set gcell_free {}
 
 # Host port, clocks, resets and scan at the north edge of the hub column
 # Chains 0 to 7 enter tile 0 at the west stack's north end and leave tile 7 at the east stack's, so their
@@ -127,33 +165,19 @@ foreach port $north_ports {
   incr index
 }
 
-# The tile pin on a port's net, or on the far side of the port's buffer
+# Tile pin on each leaf port's net
 proc tile_pin {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "ran_tile"} {
       return $iterm
     }
   }
-  foreach iterm [$net getITerms] {
-    foreach other [[$iterm getInst] getITerms] {
-      if {[$other getNet] ni [list NULL $net] && [$other getSigType] ni {POWER GROUND}} {
-        foreach far [[$other getNet] getITerms] {
-          if {[[[$far getInst] getMaster] getName] eq "ran_tile"} {
-            return $far
-          }
-        }
-      }
-    }
-  }
   return ""
 }
 
-# Leaf pins follow the tiles' leaf pins
-# A tile edge on the die edge gets its pins on the die edge, on M5. A tile edge inside the stack faces another
-# tile across the channel, where no tracks lead out to the die edge, so its pins are placed inside the channel
-# on M7 at a fixed distance from the tile, for the packet-pipeline wiring to land on.
-set edge_count 0
-set channel_count 0
+# Leaf pins by tile edge
+set die_middle [expr {($die_top + $die_bottom) / 2}]
+set edges {}
 foreach bterm [[block] getBTerms] {
   set port [$bterm getName]
   if {![string match leaf_* $port]} {
@@ -161,34 +185,174 @@ foreach bterm [[block] getBTerms] {
   }
   set target [tile_pin [$bterm getNet]]
   if {$target eq ""} {
-    error "$port reaches no tile"
+    error "$port is not wired straight to a tile pin"
   }
   set tile [$target getInst]
   set tile_box [$tile getBBox]
   set pin_box [$target getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   if {[$pin_box yMax] >= [$tile_box yMax]} {
     set side north
-    set edge_gap [expr {$die_top - [$tile_box yMax]}]
   } elseif {[$pin_box yMin] <= [$tile_box yMin]} {
     set side south
-    set edge_gap [expr {[$tile_box yMin] - $die_bottom}]
   } else {
     error "[$tile getName]/[[$target getMTerm] getName] is on neither long edge"
   }
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  dict lappend edges "[$tile getName] $side" [list $port $x]
+}
 
-  # Die edge
-  if {$edge_gap < 2 * $offset} {
-    place_edge_pin $port $side M5 [microns [take_track $tracks($side) $side $x]]
-    incr edge_count
+# Tiles between a tile edge and a die edge
+proc tiles_between {tile_box side} {
+  global tiles
+  set count 0
+  dict for {number inst} $tiles {
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$tile_box xMax] || [$box xMax] <= [$tile_box xMin]} {
+      continue
+    }
+    if {($side eq "north" && [$box yMin] >= [$tile_box yMax]) || ($side eq "south" && [$box yMax] <= [$tile_box yMin])} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Escape tracks of a channel at the stack's outer edge, sorted from south to north
+proc escape_tracks {channel_low channel_high side_edge} {
+  set tracks {}
+  set margin [dbu $::env(LEAF_ESCAPE_CLEARANCE)]
+  foreach layer_name $::env(LEAF_ESCAPE_LAYERS) {
+    set reach [expr {$side_edge eq "west" ? [list 0 $::env(PIN_LENGTH)] : [list [expr {$::die_width - $::env(PIN_LENGTH)}] $::die_width]}]
+    foreach y [free_tracks $layer_name {*}$reach] {
+      if {$y > $channel_low + $margin && $y < $channel_high - $margin} {
+        lappend tracks [list $y $layer_name]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $tracks]
+}
+
+# Channel beside a tile edge, as its lower and upper edge
+proc channel_of {tile_box side} {
+  global tiles
+  set edge_y [expr {$side eq "north" ? [$tile_box yMax] : [$tile_box yMin]}]
+  set neighbor_y ""
+  dict for {number inst} $tiles {
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$tile_box xMax] || [$box xMax] <= [$tile_box xMin]} {
+      continue
+    }
+    if {$side eq "north" && [$box yMin] >= $edge_y && ($neighbor_y eq "" || [$box yMin] < $neighbor_y)} {
+      set neighbor_y [$box yMin]
+    }
+    if {$side eq "south" && [$box yMax] <= $edge_y && ($neighbor_y eq "" || [$box yMax] > $neighbor_y)} {
+      set neighbor_y [$box yMax]
+    }
+  }
+  return [list [expr {min($edge_y, $neighbor_y)}] [expr {max($edge_y, $neighbor_y)}]]
+}
+
+# Leaf pins on the die edges
+# Tiles 0, 1, 6 and 7 take the north edge and tiles 2 to 5 the south edge. A leaf edge that faces the die edge
+# gets M5 pins in line with its tile pins. The other leaf wires run straight over the tiles on M7, each to the
+# free M7 track nearest to its tile pin, so that the M7 tracks over an outer tile carry three leaf edges. The
+# pins of each channel nearest to the stack's outer edge run along the channel instead, to pins on that edge on
+# LEAF_ESCAPE_LAYERS. They take LEAF_ESCAPE_SHARE of the channel's free tracks there, half for each side, which
+# keeps the M7 load over the outer tiles within the budget of the specification's floorplan section.
+set die_edge_count 0
+set over_count 0
+set escape_count 0
+set channels {}
+dict for {key pins} $edges {
+  lassign $key name side
+  set tile [[block] findInst $name]
+  set tile_box [$tile getBBox]
+  set tile_middle [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]
+  set die_side [expr {$tile_middle > $die_middle ? "north" : "south"}]
+  set stack_edge [expr {[$tile getOrient] eq "MY" ? "west" : "east"}]
+  set pins [lsort -integer -index 1 $pins]
+  if {$side eq $die_side && [tiles_between $tile_box $side] == 0} {
+    foreach pin $pins {
+      lassign $pin port x
+      place_edge_pin $port $die_side M5 [microns [take_track $tracks($die_side) $die_side $x]]
+      incr die_edge_count
+    }
     continue
   }
-
-  # Channel
-  set track [take_track $tracks(channel) "[$tile getName] $side" $x]
-  set y [expr {$side eq "north" ? [$tile_box yMax] + $offset : [$tile_box yMin] - $offset}]
-  place_pin -pin_name $port -layer M7 -location [list [microns $track] [microns $y]] \
-    -pin_size [list $m7_width $length] -placed_status
-  incr channel_count
+  if {$stack_edge eq "east"} {
+    set pins [lreverse $pins]
+  }
+  dict lappend channels "[channel_of $tile_box $side] $stack_edge" [list $side $die_side $pins]
 }
-puts "Leaf pins: $edge_count on the die edge, $channel_count in the channels"
+
+# A pin on a side edge exactly on a given track
+# place_pin snaps M2 pins to one of M2's track patterns, which stacked the channel's pins onto a few tracks and
+# moved them up to 21 um along the edge, so these pins are made in the database.
+proc make_edge_pin {port side layer_name y} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set length [dbu $::env(PIN_LENGTH)]
+  set die [[block] getDieArea]
+  set x_low [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $length}]
+  set bterm [[block] findBTerm $port]
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x_low [expr {$y - $half_width}] [expr {$x_low + $length}] [expr {$y + $half_width}]
+  $bpin setPlacementStatus PLACED
+}
+
+# Escaping pins along their channels
+# The pins of the tile above a channel take its tracks from the top down and those of the tile below from the
+# bottom up, each tile's pins nearest to the outer edge first, so that the wires do not cross.
+set crossing {}
+dict for {key groups} $channels {
+  lassign $key low high stack_edge
+  set tracks_here [escape_tracks $low $high $stack_edge]
+  set quota [expr {int([llength $tracks_here] * $::env(LEAF_ESCAPE_SHARE) / 2)}]
+  set bottom 0
+  set top [expr {[llength $tracks_here] - 1}]
+  foreach group $groups {
+    lassign $group side die_side pins
+
+    foreach pin [lrange $pins 0 [expr {$quota - 1}]] {
+      if {$side eq "north"} {
+        lassign [lindex $tracks_here $bottom] y layer_name
+        incr bottom
+      } else {
+        lassign [lindex $tracks_here $top] y layer_name
+        incr top -1
+      }
+      make_edge_pin [lindex $pin 0] $stack_edge $layer_name $y
+      incr escape_count
+    }
+
+    # Wires over the tiles, by the M7 tracks free from their channel to the die edge
+    if {$die_side eq "north"} {
+      set span [list [microns $low] $die_height]
+    } else {
+      set span [list 0 [microns $high]]
+    }
+    lappend crossing [list [expr {[lindex $span 1] - [lindex $span 0]}] $span $die_side $stack_edge \
+      [lrange $pins $quota end]]
+  }
+}
+
+# Wires over the tiles, those from the channels farthest from their die edge first
+# Their tracks must be free over more tiles, and the gcell limit counts the tracks at the die edge, where the
+# straps are thinnest.
+foreach group [lsort -real -decreasing -index 0 $crossing] {
+  lassign $group distance span die_side stack_edge pins
+  set over_tracks [column_tracks [free_tracks M7 {*}$span] $stack_edge]
+  set edge_span [expr {$die_side eq "north" ? [list [expr {$die_height - $length}] $die_height] : [list 0 $length]}]
+  set edge_tracks [column_tracks [free_tracks M7 {*}$edge_span] $stack_edge]
+  foreach pin [lsort -integer -index 1 $pins] {
+    lassign $pin port x
+    set track [take_track $over_tracks "$die_side $stack_edge" $x [dbu $::env(LEAF_GCELL)] $::env(LEAF_GCELL_SPARE) \
+      $edge_tracks]
+    place_edge_pin $port $die_side M7 [microns $track]
+    incr over_count
+  }
+}
+puts "Leaf pins: $die_edge_count on M5 in line with their tiles, $over_count on M7 over the tiles, $escape_count along the channels"

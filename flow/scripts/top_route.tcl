@@ -16,6 +16,13 @@ set ::clock_tree_built 1
 read_constraints
 file mkdir $::env(ROUTE_REPORTS)
 
+# Route the tiles as cells
+# The global router blocks a block's layer above its top obstruction when that is the top routing layer, so it
+# would leave no M7 over the tiles for the leaf wires. As an ordinary cell the tile blocks only its own shapes
+# (M1 to M6); the detailed router and later stages see it as a block again.
+set tile_master [[ord::get_db] findMaster ran_tile]
+$tile_master setType CORE
+
 # Route globally
 # Clock nets stay on CLOCK_MIN_ROUTING_LAYER and above, near the M5 on which the tree stage estimated them. On run
 # top-05's trees, clocks routed on M2 to M7 left hold at -32.2 ps (slow) and -50.5 ps (fast) on the global routes,
@@ -24,6 +31,11 @@ set start [clock seconds]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Keep M7's capacity over the tiles
+# Its tracks there carry only the straight leaf wires, which the pin plan spreads to one track short of each
+# global routing cell's free tracks.
+set_global_routing_layer_adjustment M7 $::env(ROUTE_M7_ADJUSTMENT)
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(ROUTE_REPORTS)/congestion.rpt
 puts "global_route: [elapsed $start]"
@@ -43,8 +55,11 @@ report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1
 set start [clock seconds]
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+$tile_master setType BLOCK
 detailed_placement
+$tile_master setType CORE
 global_route -end_incremental -congestion_report_file $::env(ROUTE_REPORTS)/congestion_repair.rpt
+$tile_master setType BLOCK
 puts "repair and incremental route: [elapsed $start]"
 
 estimate_parasitics -global_routing
