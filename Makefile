@@ -57,5 +57,14 @@ ci:
 clean:
 	rm -rf $(BUILD)/*
 
+# Stage signatures
+# A stage's output depends on its signature: the hashes of its scripts, the files that they source or that its
+# settings name, and its inputs, and the settings that its scripts read. The file is rewritten only when that
+# content changes, so that a fresh checkout or a touched script rebuilds nothing. It is written while make expands
+# the recipe, which make -n does as well, and the recipe expands to nothing, so that make -n prints no line for it.
+.PHONY: FORCE
+%.signature: FORCE
+	+$(if $(shell python3 flow/signature.py $@ $(filter-out FORCE,$^) $(foreach name,$(SIGNATURE_VALUES),'$(name)=$($(name))')),,$(error $@ could not be written))
+
 include $(wildcard flow/ran_tile.mk flow/ran_top.mk tests/xcheck/xcheck.mk tests/scan/scan.mk flow/measure.mk flow/ran_tile_route.mk \
 	flow/ran_top_route.mk flow/flat_timing.mk flow/ir_map.mk flow/signoff.mk)

@@ -11,7 +11,7 @@ TILE_SDC := constraints/ran_tile_func.sdc
 # DFFHQx4 has no scan twin, so it joins the platform's list, which only the command line can override.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
-	WORK_HOME=$(CURDIR)/$(TILE_BUILD)/orfs NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS="$(TILE_DONT_USE)"
+	WORK_HOME=$(abspath $(TILE_BUILD))/orfs NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_ORFS_NETLIST := $(TILE_BUILD)/orfs/results/asap7/ran_tile/base/1_2_yosys.v
 TILE_RTL = $(if $(wildcard designs/ran_tile.json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ran_tile.json))
 
@@ -64,80 +64,97 @@ endef
 	ran_tile-early ran_tile-ci
 
 # Platform files as the stock flow resolves them
-$(TILE_BUILD)/platform.tcl: flow/ran_tile/config.mk
+$(TILE_BUILD)/platform.tcl: $(TILE_BUILD)/platform.signature
 	mkdir -p $(@D)
 	$(TILE_ORFS) VERILOG_FILES= $(addprefix print-,TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES \
 		BC_NLDM_LIB_FILES TAP_CELL_NAME DONT_USE_CELLS MAKE_TRACKS SET_RC_TCL FILL_CELLS PLATFORM_TCL) \
 		| sed -n 's/^\([A-Z_]*\): *\(.*\)$$/set platform(\1) {\2}/p' > $@.part
 	test $$(wc -l < $@.part) -eq 11
 	mv $@.part $@
+$(TILE_BUILD)/platform.signature: flow/ran_tile/config.mk
+$(TILE_BUILD)/platform.signature: private SIGNATURE_VALUES = TILE_DONT_USE FLOW_HOME
 
 # Synthesis
 ran_tile-synth: $(TILE_BUILD)/synth.v
 
-$(TILE_BUILD)/synth.v: $(TILE_RTL) designs/ran_tile.json flow/ran_tile/config.mk $(TILE_SDC)
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.signature
 	mkdir -p $(TILE_LOGS)
 	rm -f $(TILE_ORFS_NETLIST)
-	$(TILE_ORFS) $(CURDIR)/$(TILE_ORFS_NETLIST) 2>&1 | tee $(TILE_LOGS)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(TILE_ORFS) $(abspath $(TILE_ORFS_NETLIST)) 2>&1 | tee $(TILE_LOGS)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(TILE_ORFS_NETLIST) $@
 	grep -A40 "Chip area" $(TILE_BUILD)/orfs/reports/asap7/ran_tile/base/synth_stat.txt | head -3
+$(TILE_BUILD)/synth.signature: $(TILE_RTL) designs/ran_tile.json flow/ran_tile/config.mk $(TILE_SDC)
+$(TILE_BUILD)/synth.signature: private SIGNATURE_VALUES = TILE_DONT_USE FLOW_HOME
 
-# Own stages, each from the previous database
+# Own stages, each from the previous database and its signature
 ran_tile-floorplan: $(TILE_BUILD)/floorplan.odb
-$(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_BUILD)/platform.tcl flow/scripts/floorplan.tcl flow/scripts/load.tcl
+$(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_BUILD)/platform.tcl $(TILE_BUILD)/floorplan.signature
 	$(call tile_stage,floorplan,$<,$@)
+$(TILE_BUILD)/floorplan.signature: $(TILE_BUILD)/synth.v $(TILE_BUILD)/platform.tcl flow/scripts/floorplan.tcl
 
 ran_tile-pins: $(TILE_BUILD)/pins.odb
-$(TILE_BUILD)/pins.odb: $(TILE_BUILD)/floorplan.odb flow/scripts/pins.tcl flow/ran_tile/pins.tcl
+$(TILE_BUILD)/pins.odb: $(TILE_BUILD)/floorplan.odb $(TILE_BUILD)/pins.signature
 	$(call tile_stage,pins,$<,$@)
+$(TILE_BUILD)/pins.signature: $(TILE_BUILD)/floorplan.odb flow/scripts/pins.tcl
 
 ran_tile-taps: $(TILE_BUILD)/taps.odb
-$(TILE_BUILD)/taps.odb: $(TILE_BUILD)/pins.odb flow/scripts/taps.tcl
+$(TILE_BUILD)/taps.odb: $(TILE_BUILD)/pins.odb $(TILE_BUILD)/taps.signature
 	$(call tile_stage,taps,$<,$@)
+$(TILE_BUILD)/taps.signature: $(TILE_BUILD)/pins.odb flow/scripts/taps.tcl
 
 ran_tile-grid: $(TILE_BUILD)/grid.odb
-$(TILE_BUILD)/grid.odb: $(TILE_BUILD)/taps.odb flow/scripts/grid.tcl
+$(TILE_BUILD)/grid.odb: $(TILE_BUILD)/taps.odb $(TILE_BUILD)/grid.signature
 	$(call tile_stage,grid,$<,$@)
+$(TILE_BUILD)/grid.signature: $(TILE_BUILD)/taps.odb flow/scripts/grid.tcl
 
 ran_tile-scan: $(TILE_BUILD)/scan.odb
-$(TILE_BUILD)/scan.odb: $(TILE_BUILD)/grid.odb flow/scripts/scan.tcl
+$(TILE_BUILD)/scan.odb: $(TILE_BUILD)/grid.odb $(TILE_BUILD)/scan.signature
 	$(call tile_stage,scan,$<,$@)
+$(TILE_BUILD)/scan.signature: $(TILE_BUILD)/grid.odb flow/scripts/scan.tcl
 
 ran_tile-global-place: $(TILE_BUILD)/global_place.odb
-$(TILE_BUILD)/global_place.odb: $(TILE_BUILD)/scan.odb flow/scripts/global_place.tcl
+$(TILE_BUILD)/global_place.odb: $(TILE_BUILD)/scan.odb $(TILE_BUILD)/global_place.signature
 	$(call tile_stage,global_place,$<,$@)
+$(TILE_BUILD)/global_place.signature: $(TILE_BUILD)/scan.odb flow/scripts/global_place.tcl
 
 ran_tile-stitch: $(TILE_BUILD)/stitch.odb
-$(TILE_BUILD)/stitch.odb: $(TILE_BUILD)/global_place.odb flow/scripts/stitch.tcl
+$(TILE_BUILD)/stitch.odb: $(TILE_BUILD)/global_place.odb $(TILE_BUILD)/stitch.signature
 	$(call tile_stage,stitch,$<,$@)
+$(TILE_BUILD)/stitch.signature: $(TILE_BUILD)/global_place.odb flow/scripts/stitch.tcl
 
 ran_tile-repair: $(TILE_BUILD)/repair.odb
-$(TILE_BUILD)/repair.odb: $(TILE_BUILD)/stitch.odb flow/scripts/repair.tcl
+$(TILE_BUILD)/repair.odb: $(TILE_BUILD)/stitch.odb $(TILE_BUILD)/repair.signature
 	$(call tile_stage,repair,$<,$@)
+$(TILE_BUILD)/repair.signature: $(TILE_BUILD)/stitch.odb flow/scripts/repair.tcl
 
 ran_tile-detail-place: $(TILE_BUILD)/detail_place.odb
-$(TILE_BUILD)/detail_place.odb: $(TILE_BUILD)/repair.odb flow/scripts/detail_place.tcl
+$(TILE_BUILD)/detail_place.odb: $(TILE_BUILD)/repair.odb $(TILE_BUILD)/detail_place.signature
 	$(call tile_stage,detail_place,$<,$@)
+$(TILE_BUILD)/detail_place.signature: $(TILE_BUILD)/repair.odb flow/scripts/detail_place.tcl
 
 ran_tile-place: ran_tile-report ran_tile-image
 
 # Views of the placed tile for the top, at the slow corner with ideal clocks
 ran_tile-views: $(TILE_BUILD)/placed_views/ran_tile.lef
-$(TILE_BUILD)/placed_views/ran_tile.lef $(TILE_BUILD)/placed_views/ran_tile_slow.lib &: $(TILE_BUILD)/detail_place.odb flow/scripts/views.tcl $(TILE_SDC)
+$(TILE_BUILD)/placed_views/ran_tile.lef $(TILE_BUILD)/placed_views/ran_tile_slow.lib &: $(TILE_BUILD)/detail_place.odb \
+		$(TILE_BUILD)/placed_views.signature
 	$(call tile_stage,views,$<,,VIEW_CORNER=slow VIEW_LEF=$(TILE_BUILD)/placed_views/ran_tile.lef VIEW_LIB=$(TILE_BUILD)/placed_views/ran_tile_slow.lib)
 	$(call tile_stage,views,$<,,VIEW_CORNER=typical VIEW_LIB=$(TILE_BUILD)/placed_views/ran_tile_typical.lib)
 	$(call tile_stage,views,$<,,VIEW_CORNER=fast VIEW_LIB=$(TILE_BUILD)/placed_views/ran_tile_fast.lib)
+$(TILE_BUILD)/placed_views.signature: $(TILE_BUILD)/detail_place.odb flow/scripts/views.tcl
 
 # Reports and picture of the placed tile
 ran_tile-report: $(TILE_REPORTS)/detail_place.rpt
-$(TILE_REPORTS)/detail_place.rpt: $(TILE_BUILD)/detail_place.odb flow/scripts/report.tcl
+$(TILE_REPORTS)/detail_place.rpt: $(TILE_BUILD)/detail_place.odb $(TILE_BUILD)/report.signature
 	$(call tile_stage,report,$<,,STAGE_NAME=detail_place STAGE_REPORT=$@)
+$(TILE_BUILD)/report.signature: $(TILE_BUILD)/detail_place.odb flow/scripts/report.tcl
 
 ran_tile-image: doc/images/ran_tile_placed.png
-doc/images/ran_tile_placed.png: $(TILE_BUILD)/detail_place.odb flow/scripts/image.tcl
+doc/images/ran_tile_placed.png: $(TILE_BUILD)/detail_place.odb $(TILE_BUILD)/placed_image.signature
 	mkdir -p $(@D) $(TILE_LOGS)
 	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< IMAGE_FILE=$@ openroad -no_init -gui -exit flow/scripts/image.tcl \
 		2>&1 | tee $(TILE_LOGS)/image.log; test $${PIPESTATUS[0]} -eq 0
+$(TILE_BUILD)/placed_image.signature: $(TILE_BUILD)/detail_place.odb flow/scripts/image.tcl
 
 # Checks of the placed tile
 ran_tile-check: $(TILE_BUILD)/stitch.odb flow/scripts/check_design.tcl

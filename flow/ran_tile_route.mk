@@ -59,30 +59,38 @@ endef
 	ran_tile-routed-image
 
 ran_tile-cts: $(ROUTE_BUILD)/cts.odb
-$(ROUTE_BUILD)/cts.odb: $(ROUTE_INPUT) flow/scripts/cts.tcl
+$(ROUTE_BUILD)/cts.odb: $(ROUTE_INPUT) $(ROUTE_BUILD)/cts.signature
 	$(call route_stage,cts,$<,$@)
+$(ROUTE_BUILD)/cts.signature: $(ROUTE_INPUT) flow/scripts/cts.tcl
 
 ran_tile-global-route: $(ROUTE_BUILD)/global_route.odb
-$(ROUTE_BUILD)/global_route.odb: $(ROUTE_BUILD)/cts.odb flow/scripts/route.tcl flow/scripts/corners.tcl
+$(ROUTE_BUILD)/global_route.odb: $(ROUTE_BUILD)/cts.odb $(ROUTE_BUILD)/global_route.signature
 	$(call route_stage,route,$<,$@,ROUTE_REPORTS=$(ROUTE_REPORTS))
+$(ROUTE_BUILD)/global_route.signature: $(ROUTE_BUILD)/cts.odb flow/scripts/route.tcl
 
 ran_tile-route: $(ROUTE_BUILD)/route.odb
-$(ROUTE_BUILD)/route.odb: $(ROUTE_BUILD)/global_route.odb flow/scripts/droute.tcl
+$(ROUTE_BUILD)/route.odb: $(ROUTE_BUILD)/global_route.odb $(ROUTE_BUILD)/route.signature
 	$(call route_stage,droute,$<,$@,ROUTE_REPORTS=$(ROUTE_REPORTS))
+$(ROUTE_BUILD)/route.signature: $(ROUTE_BUILD)/global_route.odb flow/scripts/droute.tcl
 
 # Repair the last slew, setup and hold misses on the routed database with its extracted wires
-$(ROUTE_BUILD)/route.spef: $(ROUTE_BUILD)/route.odb flow/scripts/extract.tcl
+$(ROUTE_BUILD)/route.spef: $(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/extract.signature
 	$(call route_stage,extract,$<,,STAGE_SPEF=$@)
+$(ROUTE_BUILD)/extract.signature: $(ROUTE_BUILD)/route.odb flow/scripts/extract.tcl
 
 ran_tile-eco: $(ROUTE_BUILD)/eco.odb
-$(ROUTE_BUILD)/eco.odb: $(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/scripts/eco.tcl flow/scripts/corners.tcl
+$(ROUTE_BUILD)/eco.odb: $(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef $(ROUTE_BUILD)/eco.signature
 	$(call route_stage,eco,$<,$@,STAGE_SPEF=$(ROUTE_BUILD)/route.spef ROUTE_REPORTS=$(ROUTE_REPORTS))
+$(ROUTE_BUILD)/eco.signature: $(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/scripts/eco.tcl
 
 # Timing ECO by threshold-voltage swaps alone, which keeps every wire of the routed tile
 ran_tile-eco-vt: $(ROUTE_BUILD)/eco_vt.odb
-$(ROUTE_BUILD)/eco_vt.odb: $(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/scripts/eco_vt.tcl \
-		flow/scripts/corners.tcl
+$(ROUTE_BUILD)/eco_vt.odb: $(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef $(ROUTE_BUILD)/eco_vt.signature
 	$(call route_stage,eco_vt,$<,$@,STAGE_SPEF=$(ROUTE_BUILD)/route.spef)
+$(ROUTE_BUILD)/eco_vt.signature: $(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/scripts/eco_vt.tcl
+
+# The finish runs two scripts of the stock flow, which read settings too
+FINISH_KIT_SCRIPTS := $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 
 # The finish reads the database of one ECO: vt (the default, swaps only), 1 (repair and detailed route again,
 # which rerouted the whole tile in run tile-06 and did not finish) or 0 (none)
@@ -91,15 +99,16 @@ FINISH_INPUT := $(ROUTE_BUILD)/$(if $(filter vt,$(TILE_ECO)),eco_vt,$(if $(filte
 
 ran_tile-final: $(ROUTE_BUILD)/final.gds
 $(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/final.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef &: \
-		$(FINISH_INPUT) flow/scripts/finish.tcl
+		$(FINISH_INPUT) $(ROUTE_BUILD)/final.signature
 	$(call route_stage,finish,$<,$(ROUTE_BUILD)/final.odb,FINAL_DEF=$(ROUTE_BUILD)/final.def \
 		FINAL_GDS=$(ROUTE_BUILD)/final.gds FINAL_VERILOG=$(ROUTE_BUILD)/final.v FINAL_SPEF=$(ROUTE_BUILD)/final.spef)
+$(ROUTE_BUILD)/final.signature: $(FINISH_INPUT) flow/scripts/finish.tcl $(FINISH_KIT_SCRIPTS)
 
 # Views of the routed tile for the top, one corner a session, with the extracted wires
 ran_tile-routed-views: $(TILE_VIEWS)/ran_tile.gds
 $(TILE_VIEWS)/ran_tile.lef $(TILE_VIEWS)/ran_tile_slow.lib $(TILE_VIEWS)/ran_tile_typical.lib \
 		$(TILE_VIEWS)/ran_tile_fast.lib $(TILE_VIEWS)/ran_tile.gds &: $(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/final.spef \
-		$(ROUTE_BUILD)/final.gds flow/scripts/views.tcl $(TILE_SDC)
+		$(ROUTE_BUILD)/final.gds $(ROUTE_BUILD)/routed_views.signature
 	$(call route_stage,views,$<,,VIEW_PARASITICS=$(ROUTE_BUILD)/final.spef VIEW_CORNER=slow \
 		VIEW_LEF=$(TILE_VIEWS)/ran_tile.lef VIEW_LIB=$(TILE_VIEWS)/ran_tile_slow.lib,_slow)
 	$(call route_stage,views,$<,,VIEW_PARASITICS=$(ROUTE_BUILD)/final.spef VIEW_CORNER=typical \
@@ -107,20 +116,29 @@ $(TILE_VIEWS)/ran_tile.lef $(TILE_VIEWS)/ran_tile_slow.lib $(TILE_VIEWS)/ran_til
 	$(call route_stage,views,$<,,VIEW_PARASITICS=$(ROUTE_BUILD)/final.spef VIEW_CORNER=fast \
 		VIEW_LIB=$(TILE_VIEWS)/ran_tile_fast.lib,_fast)
 	cp $(ROUTE_BUILD)/final.gds $(TILE_VIEWS)/ran_tile.gds
+$(ROUTE_BUILD)/routed_views.signature: $(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/final.spef $(ROUTE_BUILD)/final.gds \
+	flow/scripts/views.tcl
 
 # Picture of the routed tile
 ran_tile-routed-image: doc/images/ran_tile_routed.png
-doc/images/ran_tile_routed.png: $(ROUTE_BUILD)/final.odb flow/scripts/image.tcl
+doc/images/ran_tile_routed.png: $(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/routed_image.signature
 	mkdir -p $(@D) $(ROUTE_LOGS)
 	QT_QPA_PLATFORM=offscreen IMAGE_ROUTES=1 IMAGE_UNITS= IMAGE_WIDTH=1200 STAGE_INPUT=$< IMAGE_FILE=$@ \
 		openroad -no_init -gui -exit flow/scripts/image.tcl 2>&1 | tee $(ROUTE_LOGS)/routed_image.log; \
 		test $${PIPESTATUS[0]} -eq 0
+$(ROUTE_BUILD)/routed_image.signature: $(ROUTE_BUILD)/final.odb flow/scripts/image.tcl
 
 # Hand-off views of the tile
-ran_tile-handoff: $(TILE_VIEWS)/ran_tile.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef
+TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/,ran_tile.gds ran_tile.lef ran_tile_slow.lib ran_tile_typical.lib \
+	ran_tile_fast.lib ran_tile.v ran_tile.spef ran_tile_func.sdc ran_tile_shift.sdc)
+ran_tile-handoff: $(TILE_HANDOFF_FILES)
+$(TILE_HANDOFF_FILES) &: $(TILE_VIEWS)/ran_tile.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef \
+		$(ROUTE_BUILD)/handoff.signature
 	mkdir -p $(TILE_HANDOFF)
 	cp $(TILE_VIEWS)/ran_tile.gds $(TILE_VIEWS)/ran_tile.lef $(TILE_VIEWS)/ran_tile_*.lib $(TILE_HANDOFF)/
 	cp $(ROUTE_BUILD)/final.v $(TILE_HANDOFF)/ran_tile.v
 	cp $(ROUTE_BUILD)/final.spef $(TILE_HANDOFF)/ran_tile.spef
 	cp constraints/ran_tile_func.sdc constraints/ran_tile_shift.sdc $(TILE_HANDOFF)/
 	ls -l $(TILE_HANDOFF)
+$(ROUTE_BUILD)/handoff.signature: $(TILE_VIEWS)/ran_tile.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef \
+	constraints/ran_tile_func.sdc constraints/ran_tile_shift.sdc

@@ -16,7 +16,7 @@ TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/ran_tile_slow.lib
 # DFFHQx4 has no scan twin, so it joins the platform's list, which only the command line can override.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+	WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/ran_top/base
 TOP_ORFS_NETLIST := $(TOP_ORFS_RESULTS)/1_2_yosys.v
 TOP_RTL = $(if $(wildcard designs/ran_top.json),$(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ran_top.json)))
@@ -73,7 +73,7 @@ endef
 	ran_top-bumps ran_top-early
 
 # Platform files as the stock flow resolves them, with the SRAM and tile views added to the slow corner
-$(TOP_BUILD)/platform.tcl: flow/ran_top/config.mk flow/ran_top.mk $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+$(TOP_BUILD)/platform.tcl: $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_BUILD)/platform.signature
 	mkdir -p $(@D)
 	$(TOP_ORFS) VERILOG_FILES= $(addprefix print-,TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS WC_NLDM_LIB_FILES \
 		BC_NLDM_LIB_FILES TAP_CELL_NAME DONT_USE_CELLS MAKE_TRACKS SET_RC_TCL FILL_CELLS PLATFORM_TCL) \
@@ -82,75 +82,93 @@ $(TOP_BUILD)/platform.tcl: flow/ran_top/config.mk flow/ran_top.mk $(TOP_TILE_LEF
 	echo 'lappend platform(ADDITIONAL_LEFS) $(abspath $(TOP_TILE_LEF))' >> $@.part
 	echo 'lappend platform(WC_NLDM_LIB_FILES) {*}$$platform(ADDITIONAL_LIBS) $(abspath $(TOP_TILE_LIB))' >> $@.part
 	mv $@.part $@
+$(TOP_BUILD)/platform.signature: flow/ran_top/config.mk $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+$(TOP_BUILD)/platform.signature: private SIGNATURE_VALUES = TOP_DONT_USE FLOW_HOME TOP_TILE_PATHS
+TOP_TILE_PATHS = $(abspath $(TOP_TILE_LEF) $(TOP_TILE_LIB))
 
 # Synthesis of the hub, with the tiles as black boxes
 ran_top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) designs/ran_top.json flow/ran_top/config.mk flow/scripts/top_synth_tiles.tcl $(TOP_SDC)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.signature
 	mkdir -p $(TOP_LOGS)
 	rm -f $(TOP_ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil $(TOP_ORFS_NETLIST)
-	$(TOP_ORFS) $(CURDIR)/$(TOP_ORFS_NETLIST) 2>&1 | tee $(TOP_LOGS)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(TOP_ORFS) $(abspath $(TOP_ORFS_NETLIST)) 2>&1 | tee $(TOP_LOGS)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(TOP_ORFS_NETLIST) $@
 	grep -A40 "Chip area" $(TOP_BUILD)/orfs/reports/asap7/ran_top/base/synth_stat.txt | head -3
+$(TOP_BUILD)/synth.signature: $(TOP_RTL) designs/ran_top.json flow/ran_top/config.mk flow/scripts/top_synth_tiles.tcl $(TOP_SDC)
+$(TOP_BUILD)/synth.signature: private SIGNATURE_VALUES = TOP_DONT_USE FLOW_HOME
 
-# Own stages, each from the previous database
+# Own stages, each from the previous database and its signature
 ran_top-floorplan: $(TOP_BUILD)/floorplan.odb
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/platform.tcl $(TOP_SDC) flow/scripts/top_floorplan.tcl flow/scripts/load.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/platform.tcl $(TOP_BUILD)/floorplan.signature
 	$(call top_stage,top_floorplan,$<,$@)
+$(TOP_BUILD)/floorplan.signature: $(TOP_BUILD)/synth.v $(TOP_BUILD)/platform.tcl flow/scripts/top_floorplan.tcl
 
 ran_top-macros: $(TOP_BUILD)/macros.odb
-$(TOP_BUILD)/macros.odb: $(TOP_BUILD)/floorplan.odb flow/scripts/top_macros.tcl
+$(TOP_BUILD)/macros.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/macros.signature
 	$(call top_stage,top_macros,$<,$@)
+$(TOP_BUILD)/macros.signature: $(TOP_BUILD)/floorplan.odb flow/scripts/top_macros.tcl
 
 ran_top-taps: $(TOP_BUILD)/taps.odb
-$(TOP_BUILD)/taps.odb: $(TOP_BUILD)/macros.odb flow/scripts/taps.tcl
+$(TOP_BUILD)/taps.odb: $(TOP_BUILD)/macros.odb $(TOP_BUILD)/taps.signature
 	$(call top_stage,taps,$<,$@)
+$(TOP_BUILD)/taps.signature: $(TOP_BUILD)/macros.odb flow/scripts/taps.tcl
 
 ran_top-grid: $(TOP_BUILD)/grid.odb
-$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/taps.odb flow/scripts/top_grid.tcl
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/taps.odb $(TOP_BUILD)/grid.signature
 	$(call top_stage,top_grid,$<,$@)
+$(TOP_BUILD)/grid.signature: $(TOP_BUILD)/taps.odb flow/scripts/top_grid.tcl
 
 ran_top-pins: $(TOP_BUILD)/pins.odb
-$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/grid.odb flow/scripts/pins.tcl flow/scripts/top_pins.tcl
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/grid.odb $(TOP_BUILD)/pins.signature
 	$(call top_stage,pins,$<,$@)
+$(TOP_BUILD)/pins.signature: $(TOP_BUILD)/grid.odb flow/scripts/pins.tcl
 
 ran_top-scan: $(TOP_BUILD)/scan.odb
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pins.odb flow/scripts/scan.tcl
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pins.odb $(TOP_BUILD)/scan.signature
 	$(call top_stage,scan,$<,$@)
+$(TOP_BUILD)/scan.signature: $(TOP_BUILD)/pins.odb flow/scripts/scan.tcl
 
 ran_top-global-place: $(TOP_BUILD)/global_place.odb
-$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/scan.odb flow/scripts/global_place.tcl
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/scan.odb $(TOP_BUILD)/global_place.signature
 	$(call top_stage,global_place,$<,$@)
+$(TOP_BUILD)/global_place.signature: $(TOP_BUILD)/scan.odb flow/scripts/global_place.tcl
 
 ran_top-stitch: $(TOP_BUILD)/stitch.odb
-$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/global_place.odb flow/scripts/stitch.tcl
+$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/global_place.odb $(TOP_BUILD)/stitch.signature
 	$(call top_stage,stitch,$<,$@)
+$(TOP_BUILD)/stitch.signature: $(TOP_BUILD)/global_place.odb flow/scripts/stitch.tcl
 
 ran_top-repair: $(TOP_BUILD)/repair.odb
-$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/stitch.odb flow/scripts/repair.tcl
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/stitch.odb $(TOP_BUILD)/repair.signature
 	$(call top_stage,repair,$<,$@)
+$(TOP_BUILD)/repair.signature: $(TOP_BUILD)/stitch.odb flow/scripts/repair.tcl
 
 ran_top-detail-place: $(TOP_BUILD)/detail_place.odb
-$(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/repair.odb flow/scripts/detail_place.tcl
+$(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/repair.odb $(TOP_BUILD)/detail_place.signature
 	$(call top_stage,detail_place,$<,$@)
+$(TOP_BUILD)/detail_place.signature: $(TOP_BUILD)/repair.odb flow/scripts/detail_place.tcl
 
 ran_top-place: ran_top-report ran_top-image
 
 # Bump feed points for sign-off, from the power grid
 ran_top-bumps: signoff/ran_top.bumps.toml
-signoff/ran_top.bumps.toml: $(TOP_BUILD)/grid.odb flow/scripts/top_bumps.tcl
+signoff/ran_top.bumps.toml: $(TOP_BUILD)/grid.odb $(TOP_BUILD)/bumps.signature
 	$(call top_stage,top_bumps,$<,,BUMP_FILE=$@)
+$(TOP_BUILD)/bumps.signature: $(TOP_BUILD)/grid.odb flow/scripts/top_bumps.tcl
 
 # Reports and picture of the placed top
 ran_top-report: $(TOP_REPORTS)/detail_place.rpt
-$(TOP_REPORTS)/detail_place.rpt: $(TOP_BUILD)/detail_place.odb flow/scripts/report.tcl
+$(TOP_REPORTS)/detail_place.rpt: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/report.signature
 	$(call top_stage,report,$<,,STAGE_NAME=detail_place STAGE_REPORT=$@)
+$(TOP_BUILD)/report.signature: $(TOP_BUILD)/detail_place.odb flow/scripts/report.tcl
 
 ran_top-image: doc/images/ran_top_placed.png
-doc/images/ran_top_placed.png: $(TOP_BUILD)/detail_place.odb flow/scripts/top_image.tcl
+doc/images/ran_top_placed.png: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/placed_image.signature
 	mkdir -p $(@D) $(TOP_LOGS)
 	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< IMAGE_FILE=$@ openroad -no_init -gui -exit flow/scripts/top_image.tcl \
 		2>&1 | tee $(TOP_LOGS)/image.log; test $${PIPESTATUS[0]} -eq 0
+$(TOP_BUILD)/placed_image.signature: $(TOP_BUILD)/detail_place.odb flow/scripts/top_image.tcl
 
 # Early sign-off on the synthesized netlist or a placed database
 # TOP_EARLY_FLAGS can point the tile's views elsewhere, as in -D tile_views=FOLDER.

@@ -5,33 +5,37 @@ TOP_ROUTED_TILE_VIEWS ?= $(BUILD)/ran_tile/views
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
 # Settings of the stages, by stage
+# They are private, so that no tile or placement stage that make builds on the way to them inherits them (the tile's
+# own stages would read the tile's views through TILE_VIEWS). Make exports no private setting of a pattern, so the
+# targets are listed one by one.
 TOP_ROUTE_TARGETS := ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-final ran_top-handoff \
-	$(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.odb \
-	$(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/final.%
-$(TOP_ROUTE_TARGETS): export THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_ROUTE_TARGETS): export TILE_VIEWS = $(TOP_ROUTED_TILE_VIEWS)
+	$(addprefix $(TOP_BUILD)/,cts.odb global_route.odb route.odb route.spef eco.odb eco_vt.odb final.odb final.gds \
+	final.v final.spef cts.signature global_route.signature route.signature extract.signature eco.signature \
+	eco_vt.signature final.signature)
+$(TOP_ROUTE_TARGETS): private export THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_ROUTE_TARGETS): private export TILE_VIEWS = $(TOP_ROUTED_TILE_VIEWS)
 
 # Clock tree
-$(TOP_ROUTE_TARGETS): export SRAM_PATTERN = fakeram*
-$(TOP_ROUTE_TARGETS): export SRAM_CLOCK_PIN = clk
-$(TOP_ROUTE_TARGETS): export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-$(TOP_ROUTE_TARGETS): export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-$(TOP_ROUTE_TARGETS): export TILE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-$(TOP_ROUTE_TARGETS): export TILE_DELAY_BUFFERS = 8
-$(TOP_ROUTE_TARGETS): export TILE_DELAY_STEP = 10
-$(TOP_ROUTE_TARGETS): export HOLD_MARGIN = 5
-$(TOP_ROUTE_TARGETS): export HOLD_BUFFER_PERCENT = 30
+$(TOP_ROUTE_TARGETS): private export SRAM_PATTERN = fakeram*
+$(TOP_ROUTE_TARGETS): private export SRAM_CLOCK_PIN = clk
+$(TOP_ROUTE_TARGETS): private export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_ROUTE_TARGETS): private export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+$(TOP_ROUTE_TARGETS): private export TILE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+$(TOP_ROUTE_TARGETS): private export TILE_DELAY_BUFFERS = 8
+$(TOP_ROUTE_TARGETS): private export TILE_DELAY_STEP = 10
+$(TOP_ROUTE_TARGETS): private export HOLD_MARGIN = 5
+$(TOP_ROUTE_TARGETS): private export HOLD_BUFFER_PERCENT = 30
 
 # Routing
 # The top's routing stage (flow/scripts/top_route.tcl) repairs setup only and routes the changed nets again
 # incrementally; hold after routing is left to the timing ECO below. Clock nets are routed on M4 to M7.
-$(TOP_ROUTE_TARGETS): export CLOCK_MIN_ROUTING_LAYER = M4
+$(TOP_ROUTE_TARGETS): private export CLOCK_MIN_ROUTING_LAYER = M4
 # ASAP7 has no antenna rules
-$(TOP_ROUTE_TARGETS): export ANTENNA_RULES = 0
+$(TOP_ROUTE_TARGETS): private export ANTENNA_RULES = 0
 # The router's default is 64 iterations. A run can stop it earlier (TOP_DROUTE_END_ITER, counted from 0): its first
 # three iterations search every net and took 25 to 33 minutes each with 12 threads (run top-07).
 TOP_DROUTE_END_ITER ?= 64
-$(TOP_ROUTE_TARGETS): export DROUTE_END_ITER = $(TOP_DROUTE_END_ITER)
+$(TOP_ROUTE_TARGETS): private export DROUTE_END_ITER = $(TOP_DROUTE_END_ITER)
 
 # Timing ECO on the routed top (flow/scripts/eco.tcl): slew and hold repair on the extracted wires, and the
 # detailed router again from the routed database, which routes the changed nets and carries on with the markers
@@ -40,22 +44,25 @@ $(TOP_ROUTE_TARGETS): export DROUTE_END_ITER = $(TOP_DROUTE_END_ITER)
 # markers only from 196, all at the tiles' edges where the top's grid blocks their pins, to 187, and iteration 14
 # stopped the command with DRT-1231 (a pin without access point) before the database was written.
 TOP_ECO_DROUTE_END_ITER ?= 5
-$(TOP_ROUTE_TARGETS): export ECO_HOLD_BUFFER_PERCENT = 5
+$(TOP_ROUTE_TARGETS): private export ECO_HOLD_BUFFER_PERCENT = 5
 
-# Margins of both ECOs: slew in percent of the limit, setup and hold in ps (the timing ECO's rule empties the setup
-# margin)
-$(TOP_ROUTE_TARGETS): export ECO_SLEW_MARGIN = 10
-$(TOP_ROUTE_TARGETS): export ECO_SETUP_MARGIN = 10
-$(TOP_ROUTE_TARGETS): export ECO_HOLD_MARGIN = 5
+# Margins of both ECOs: slew in percent of the limit, setup and hold in ps
+$(TOP_ROUTE_TARGETS): private export ECO_SLEW_MARGIN = 10
+$(TOP_ROUTE_TARGETS): private export ECO_SETUP_MARGIN = 10
+$(TOP_ROUTE_TARGETS): private export ECO_HOLD_MARGIN = 5
+# The timing ECO's own empty setup margin and last router iteration come after the settings above, which they
+# replace for its stage.
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_SETUP_MARGIN =
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export DROUTE_END_ITER = $(TOP_ECO_DROUTE_END_ITER)
 
 # Finish
-$(TOP_ROUTE_TARGETS): export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-$(TOP_ROUTE_TARGETS): export FLOW_UTILS = $(FLOW_HOME)/util
-$(TOP_ROUTE_TARGETS): export KLAYOUT_TECH_FILE = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-$(TOP_ROUTE_TARGETS): export GDS_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds \
+$(TOP_ROUTE_TARGETS): private export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+$(TOP_ROUTE_TARGETS): private export FLOW_UTILS = $(FLOW_HOME)/util
+$(TOP_ROUTE_TARGETS): private export KLAYOUT_TECH_FILE = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+$(TOP_ROUTE_TARGETS): private export GDS_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds \
 	R_220121a.gds SL_220121a.gds) $(abspath $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds)
 # The kit's SRAMs have an abstract and no layout, so they stay empty cells in the GDS.
-$(TOP_ROUTE_TARGETS): export GDS_ALLOW_EMPTY = fakeram.*
+$(TOP_ROUTE_TARGETS): private export GDS_ALLOW_EMPTY = fakeram.*
 
 # Run one stage: $(1) script, $(2) input, $(3) output, $(4) more settings
 define top_route_stage
@@ -67,34 +74,40 @@ endef
 .PHONY: ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-final ran_top-handoff ran_top-routed-image
 
 ran_top-cts: $(TOP_BUILD)/cts.odb
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb flow/scripts/top_cts.tcl flow/scripts/corners.tcl \
-		$(TOP_ROUTED_TILE_VIEWS)/ran_tile_slow.lib $(TOP_ROUTED_TILE_VIEWS)/ran_tile_fast.lib
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb $(TOP_ROUTED_TILE_VIEWS)/ran_tile_slow.lib \
+		$(TOP_ROUTED_TILE_VIEWS)/ran_tile_fast.lib $(TOP_BUILD)/cts.signature
 	$(call top_route_stage,top_cts,$<,$@)
+$(TOP_BUILD)/cts.signature: $(TOP_BUILD)/detail_place.odb $(TOP_ROUTED_TILE_VIEWS)/ran_tile_slow.lib \
+	$(TOP_ROUTED_TILE_VIEWS)/ran_tile_fast.lib flow/scripts/top_cts.tcl
 
 ran_top-global-route: $(TOP_BUILD)/global_route.odb
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/scripts/top_route.tcl flow/scripts/corners.tcl
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.signature
 	$(call top_route_stage,top_route,$<,$@,ROUTE_REPORTS=$(TOP_REPORTS))
+$(TOP_BUILD)/global_route.signature: $(TOP_BUILD)/cts.odb flow/scripts/top_route.tcl
 
 ran_top-route: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/scripts/droute.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.signature
 	$(call top_route_stage,droute,$<,$@,ROUTE_REPORTS=$(TOP_REPORTS))
+$(TOP_BUILD)/route.signature: $(TOP_BUILD)/global_route.odb flow/scripts/droute.tcl
 
 # Extracted wires of the routed top, for the ECO's timing
-$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/scripts/extract.tcl
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_BUILD)/extract.signature
 	$(call top_route_stage,extract,$<,,STAGE_SPEF=$@)
+$(TOP_BUILD)/extract.signature: $(TOP_BUILD)/route.odb flow/scripts/extract.tcl
 
 # Timing ECO on the routed top
 ran_top-eco: $(TOP_BUILD)/eco.odb
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco.tcl flow/scripts/corners.tcl
-	$(call top_route_stage,eco,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef ROUTE_REPORTS=$(TOP_REPORTS) \
-		ECO_SETUP_MARGIN= DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER))
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.signature
+	$(call top_route_stage,eco,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef ROUTE_REPORTS=$(TOP_REPORTS))
+$(TOP_BUILD)/eco.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco.tcl
 
 # Threshold-voltage ECO on the routed top (flow/scripts/eco_vt.tcl), timed with its extracted wires; the finish
 # does not read its result (tried on the timing ECO's database in run top-08, its hold swaps raised the slew on the
 # tiles' reset pins)
 ran_top-eco-vt: $(TOP_BUILD)/eco_vt.odb
-$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco_vt.tcl flow/scripts/corners.tcl
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco_vt.signature
 	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef)
+$(TOP_BUILD)/eco_vt.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco_vt.tcl
 
 # The finish reads the timing ECO's database (TOP_ECO=1, the default) or the routing stage's (TOP_ECO=0)
 TOP_ECO ?= 1
@@ -102,23 +115,30 @@ TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),eco,route).odb
 
 ran_top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: \
-		$(TOP_FINISH_INPUT) flow/scripts/finish.tcl $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds
+		$(TOP_FINISH_INPUT) $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds $(TOP_BUILD)/final.signature
 	$(call top_route_stage,finish,$<,$(TOP_BUILD)/final.odb,FINAL_DEF=$(TOP_BUILD)/final.def \
 		FINAL_GDS=$(TOP_BUILD)/final.gds FINAL_VERILOG=$(TOP_BUILD)/final.v FINAL_SPEF=$(TOP_BUILD)/final.spef)
+$(TOP_BUILD)/final.signature: $(TOP_FINISH_INPUT) $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds flow/scripts/finish.tcl \
+	$(FINISH_KIT_SCRIPTS)
 
 # Hand-off views of the top
-ran_top-handoff: $(TOP_BUILD)/final.gds
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/,ran_top.gds ran_top.v ran_top.spef ran_top_func.sdc ran_top_shift.sdc)
+ran_top-handoff: $(TOP_HANDOFF_FILES)
+$(TOP_HANDOFF_FILES) &: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/handoff.signature
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/ran_top.gds
 	cp $(TOP_BUILD)/final.v $(TOP_HANDOFF)/ran_top.v
 	cp $(TOP_BUILD)/final.spef $(TOP_HANDOFF)/ran_top.spef
 	cp constraints/ran_top_func.sdc constraints/ran_top_shift.sdc $(TOP_HANDOFF)/
 	ls -l $(TOP_HANDOFF)
+$(TOP_BUILD)/handoff.signature: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+	constraints/ran_top_func.sdc constraints/ran_top_shift.sdc
 
 # Picture of the routed top
 ran_top-routed-image: doc/images/ran_top_routed.png
-doc/images/ran_top_routed.png: $(TOP_BUILD)/final.odb flow/scripts/image.tcl
+doc/images/ran_top_routed.png: $(TOP_BUILD)/final.odb $(TOP_BUILD)/routed_image.signature
 	mkdir -p $(@D) $(TOP_LOGS)
 	QT_QPA_PLATFORM=offscreen IMAGE_ROUTES=1 IMAGE_UNITS= IMAGE_WIDTH=1200 STAGE_INPUT=$< IMAGE_FILE=$@ \
 		openroad -no_init -gui -exit flow/scripts/image.tcl 2>&1 | tee $(TOP_LOGS)/routed_image.log; \
 		test $${PIPESTATUS[0]} -eq 0
+$(TOP_BUILD)/routed_image.signature: $(TOP_BUILD)/final.odb flow/scripts/image.tcl

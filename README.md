@@ -99,8 +99,7 @@ halo around the tiles, run top-09), so `make` here builds a top that no run has 
 - `make signoff` has run to its end only across sessions, in one clone brought forward between them (runs tile-09,
   top-06, top-07 and top-08), with the top's detailed router stopped after three iterations and the ECO's stage run
   in a build folder of its own from the same inputs; no single uninterrupted run from an empty clone exists, and
-  none of this commit's grid. Its stage rules depend on their scripts and inputs but not on the settings in
-  `flow/*.mk`, so a changed setting alone does not rebuild a stage.
+  none of this commit's grid.
 - `flow/scripts/top_route.tcl` repeats the first half of the tile's `route.tcl`, so that the signed-off tile is
   not rebuilt by a change to the top's stage; the two are to be folded together at the tile's next rebuild.
 - The hub is 50,147 cells after the tree, repairs and the ECO against the plan's 14,000 (27,383 synthesized). The
@@ -144,6 +143,13 @@ only, `rumur`.
 | `make flat-timing`, `make flat-timing-bad` | flat timing of the top with all eight tiles as logic, at the slow and fast corners in both modes, from the sign-off runs' netlists and SPEFs, and the same on three bad inputs |
 | `make ir-map`, `make ir-map-bad` | the worst static drop per tile instance and for the hub, fed from the bumps, and the same with one bump per rail |
 | `make xcheck` | the four-state reset simulation of both levels |
+
+Each stage's output depends on a signature beside it in the build folder (`ran_tile/cts.signature`, for example):
+the hashes of the stage's scripts, of the files that they source or that its settings name and of its inputs, and
+the settings that its scripts read, whether from `flow/*.mk` or from the command line. Make rewrites a signature
+only when its content changes, so a fresh checkout or a touched file rebuilds nothing, and a changed setting
+rebuilds its stage and the stages after it. Thread counts are left out. A build folder made before the
+signatures has none, so that make builds each of its stages once more.
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
