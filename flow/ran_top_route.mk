@@ -27,9 +27,14 @@ $(TOP_ROUTE_TARGETS): private export HOLD_MARGIN = 5
 $(TOP_ROUTE_TARGETS): private export HOLD_BUFFER_PERCENT = 30
 
 # Routing
-# The top's routing stage (flow/scripts/top_route.tcl) repairs setup only and routes the changed nets again
-# incrementally; hold after routing is left to the timing ECO below. Clock nets are routed on M4 to M7.
+# Clock nets stay on M4 and above, near the M5 on which the tree stage estimated them. On run top-05's trees, clocks
+# routed on M2 to M7 left hold at -32.2 ps (slow) and -50.5 ps (fast) on the global routes, on M4 to M7 at -9.3 and
+# -23.0 ps, with setup after the repair at -7.8 and -10.5 ps.
 $(TOP_ROUTE_TARGETS): private export CLOCK_MIN_ROUTING_LAYER = M4
+# The routing stage repairs setup only and routes the changed nets again incrementally. Hold repair on the global
+# routes took over 40 minutes at the top (run top-03), so hold is repaired at the tree stage and by the timing ECO.
+$(TOP_ROUTE_TARGETS): private export ROUTE_INCREMENTAL = 1
+$(TOP_ROUTE_TARGETS): private export ROUTE_HOLD_REPAIR = 0
 # ASAP7 has no antenna rules
 $(TOP_ROUTE_TARGETS): private export ANTENNA_RULES = 0
 # The router's default is 64 iterations. A run can stop it earlier (TOP_DROUTE_END_ITER, counted from 0): its first
@@ -82,8 +87,8 @@ $(TOP_BUILD)/cts.signature: $(TOP_BUILD)/detail_place.odb $(TOP_ROUTED_TILE_VIEW
 
 ran_top-global-route: $(TOP_BUILD)/global_route.odb
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.signature
-	$(call top_route_stage,top_route,$<,$@,ROUTE_REPORTS=$(TOP_REPORTS))
-$(TOP_BUILD)/global_route.signature: $(TOP_BUILD)/cts.odb flow/scripts/top_route.tcl
+	$(call top_route_stage,route,$<,$@,ROUTE_REPORTS=$(TOP_REPORTS))
+$(TOP_BUILD)/global_route.signature: $(TOP_BUILD)/cts.odb flow/scripts/route.tcl
 
 ran_top-route: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.signature

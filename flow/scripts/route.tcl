@@ -13,7 +13,7 @@ file mkdir $::env(ROUTE_REPORTS)
 # Route globally
 set start [clock seconds]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(ROUTE_REPORTS)/congestion.rpt
@@ -32,7 +32,14 @@ report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1
 # Repair setup and hold on the global routes, then route again
 # Incremental routing after each move took over half an hour for 2,300 hold endpoints at the top, so the
 # repairs run on the first routes and the nets are routed again once.
+# With ROUTE_INCREMENTAL only the nets that the repair changed are routed again, so that every clock route stays as
+# it was timed. On run top-05's trees, routing all nets again moved one tile's clock pin 35 ps later and left the
+# worst setup slack between -57 and -120 ps, depending on the repair's margin. Routed incrementally, the same trees
+# read -7.8 ps.
 set start [clock seconds]
+if {$::env(ROUTE_INCREMENTAL)} {
+  global_route -start_incremental
+}
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 if {$::env(ROUTE_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -40,7 +47,11 @@ if {$::env(ROUTE_HOLD_REPAIR)} {
 detailed_placement
 puts "repair: [elapsed $start]"
 set start [clock seconds]
-global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(ROUTE_REPORTS)/congestion_repair.rpt
+if {$::env(ROUTE_INCREMENTAL)} {
+  global_route -end_incremental -congestion_report_file $::env(ROUTE_REPORTS)/congestion_repair.rpt
+} else {
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(ROUTE_REPORTS)/congestion_repair.rpt
+}
 puts "global_route again: [elapsed $start]"
 
 estimate_parasitics -global_routing

@@ -100,8 +100,9 @@ halo around the tiles, run top-09), so `make` here builds a top that no run has 
   top-06, top-07 and top-08), with the top's detailed router stopped after three iterations and the ECO's stage run
   in a build folder of its own from the same inputs; no single uninterrupted run from an empty clone exists, and
   none of this commit's grid.
-- `flow/scripts/top_route.tcl` repeats the first half of the tile's `route.tcl`, so that the signed-off tile is
-  not rebuilt by a change to the top's stage; the two are to be folded together at the tile's next rebuild.
+- Both levels' routing stages now run `flow/scripts/route.tcl`, whose change rebuilds the tile from its global
+  route on. The tile's stage runs the same commands as in run tile-09, but the rebuilt tile has not been routed or
+  signed off yet.
 - The hub is 50,147 cells after the tree, repairs and the ECO against the plan's 14,000 (27,383 synthesized). The
   per-tile response FIFOs, the reorder buffer's valid and status flip-flops and the host FIFOs hold most of its
   8,112 flip-flops.
