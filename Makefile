@@ -62,9 +62,11 @@ clean:
 # settings name, and its inputs, and the settings that its scripts read. The file is rewritten only when that
 # content changes, so that a fresh checkout or a touched script rebuilds nothing. It is written while make expands
 # the recipe, which make -n does as well, and the recipe expands to nothing, so that make -n prints no line for it.
+# A signature that make -n changed goes back to its old date when its content does.
 .PHONY: FORCE
 %.signature: FORCE
-	+$(if $(shell python3 flow/signature.py $@ $(filter-out FORCE,$^) $(foreach name,$(SIGNATURE_VALUES),'$(name)=$($(name))')),,$(error $@ could not be written))
+	+$(if $(shell python3 flow/signature.py $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run) $@ \
+		$(filter-out FORCE,$^) $(foreach name,$(SIGNATURE_VALUES),'$(name)=$($(name))')),,$(error $@ could not be written))
 
 include $(wildcard flow/ran_tile.mk flow/ran_top.mk tests/xcheck/xcheck.mk tests/scan/scan.mk flow/measure.mk flow/ran_tile_route.mk \
 	flow/ran_top_route.mk flow/flat_timing.mk flow/ir_map.mk flow/signoff.mk)

@@ -136,12 +136,16 @@ ran_tile-place: ran_tile-report ran_tile-image
 
 # Views of the placed tile for the top, at the slow corner with ideal clocks
 ran_tile-views: $(TILE_BUILD)/placed_views/ran_tile.lef
-$(TILE_BUILD)/placed_views/ran_tile.lef $(TILE_BUILD)/placed_views/ran_tile_slow.lib &: $(TILE_BUILD)/detail_place.odb \
-		$(TILE_BUILD)/placed_views.signature
+$(TILE_BUILD)/placed_views/ran_tile.lef: $(TILE_BUILD)/detail_place.odb $(TILE_BUILD)/placed_views.signature
 	$(call tile_stage,views,$<,,VIEW_CORNER=slow VIEW_LEF=$(TILE_BUILD)/placed_views/ran_tile.lef VIEW_LIB=$(TILE_BUILD)/placed_views/ran_tile_slow.lib)
 	$(call tile_stage,views,$<,,VIEW_CORNER=typical VIEW_LIB=$(TILE_BUILD)/placed_views/ran_tile_typical.lib)
 	$(call tile_stage,views,$<,,VIEW_CORNER=fast VIEW_LIB=$(TILE_BUILD)/placed_views/ran_tile_fast.lib)
 $(TILE_BUILD)/placed_views.signature: $(TILE_BUILD)/detail_place.odb flow/scripts/views.tcl
+
+# Files written after the first one of their stage depend on it
+# Make -n follows no grouped target to the stages after it, so a stage's other files are listed this way.
+$(TILE_BUILD)/placed_views/ran_tile_slow.lib: $(TILE_BUILD)/placed_views/ran_tile.lef
+	test -f $@
 
 # Reports and picture of the placed tile
 ran_tile-report: $(TILE_REPORTS)/detail_place.rpt

@@ -100,17 +100,17 @@ TILE_ECO ?= vt
 FINISH_INPUT := $(ROUTE_BUILD)/$(if $(filter vt,$(TILE_ECO)),eco_vt,$(if $(filter 1,$(TILE_ECO)),eco,route)).odb
 
 ran_tile-final: $(ROUTE_BUILD)/final.gds
-$(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/final.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef &: \
-		$(FINISH_INPUT) $(ROUTE_BUILD)/final.signature
+$(ROUTE_BUILD)/final.odb: $(FINISH_INPUT) $(ROUTE_BUILD)/final.signature
 	$(call route_stage,finish,$<,$(ROUTE_BUILD)/final.odb,FINAL_DEF=$(ROUTE_BUILD)/final.def \
 		FINAL_GDS=$(ROUTE_BUILD)/final.gds FINAL_VERILOG=$(ROUTE_BUILD)/final.v FINAL_SPEF=$(ROUTE_BUILD)/final.spef)
 $(ROUTE_BUILD)/final.signature: $(FINISH_INPUT) flow/scripts/finish.tcl $(FINISH_KIT_SCRIPTS)
+$(ROUTE_BUILD)/final.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef: $(ROUTE_BUILD)/final.odb
+	test -f $@
 
 # Views of the routed tile for the top, one corner a session, with the extracted wires
 ran_tile-routed-views: $(TILE_VIEWS)/ran_tile.gds
-$(TILE_VIEWS)/ran_tile.lef $(TILE_VIEWS)/ran_tile_slow.lib $(TILE_VIEWS)/ran_tile_typical.lib \
-		$(TILE_VIEWS)/ran_tile_fast.lib $(TILE_VIEWS)/ran_tile.gds &: $(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/final.spef \
-		$(ROUTE_BUILD)/final.gds $(ROUTE_BUILD)/routed_views.signature
+$(TILE_VIEWS)/ran_tile.lef: $(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/final.spef $(ROUTE_BUILD)/final.gds \
+		$(ROUTE_BUILD)/routed_views.signature
 	$(call route_stage,views,$<,,VIEW_PARASITICS=$(ROUTE_BUILD)/final.spef VIEW_CORNER=slow \
 		VIEW_LEF=$(TILE_VIEWS)/ran_tile.lef VIEW_LIB=$(TILE_VIEWS)/ran_tile_slow.lib,_slow)
 	$(call route_stage,views,$<,,VIEW_PARASITICS=$(ROUTE_BUILD)/final.spef VIEW_CORNER=typical \
@@ -120,6 +120,8 @@ $(TILE_VIEWS)/ran_tile.lef $(TILE_VIEWS)/ran_tile_slow.lib $(TILE_VIEWS)/ran_til
 	cp $(ROUTE_BUILD)/final.gds $(TILE_VIEWS)/ran_tile.gds
 $(ROUTE_BUILD)/routed_views.signature: $(ROUTE_BUILD)/final.odb $(ROUTE_BUILD)/final.spef $(ROUTE_BUILD)/final.gds \
 	flow/scripts/views.tcl
+$(addprefix $(TILE_VIEWS)/,ran_tile_slow.lib ran_tile_typical.lib ran_tile_fast.lib ran_tile.gds): $(TILE_VIEWS)/ran_tile.lef
+	test -f $@
 
 # Picture of the routed tile
 ran_tile-routed-image: doc/images/ran_tile_routed.png
@@ -134,7 +136,7 @@ $(ROUTE_BUILD)/routed_image.signature: $(ROUTE_BUILD)/final.odb flow/scripts/ima
 TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/,ran_tile.gds ran_tile.lef ran_tile_slow.lib ran_tile_typical.lib \
 	ran_tile_fast.lib ran_tile.v ran_tile.spef ran_tile_func.sdc ran_tile_shift.sdc)
 ran_tile-handoff: $(TILE_HANDOFF_FILES)
-$(TILE_HANDOFF_FILES) &: $(TILE_VIEWS)/ran_tile.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef \
+$(firstword $(TILE_HANDOFF_FILES)): $(TILE_VIEWS)/ran_tile.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef \
 		$(ROUTE_BUILD)/handoff.signature
 	mkdir -p $(TILE_HANDOFF)
 	cp $(TILE_VIEWS)/ran_tile.gds $(TILE_VIEWS)/ran_tile.lef $(TILE_VIEWS)/ran_tile_*.lib $(TILE_HANDOFF)/
@@ -144,3 +146,5 @@ $(TILE_HANDOFF_FILES) &: $(TILE_VIEWS)/ran_tile.gds $(ROUTE_BUILD)/final.v $(ROU
 	ls -l $(TILE_HANDOFF)
 $(ROUTE_BUILD)/handoff.signature: $(TILE_VIEWS)/ran_tile.gds $(ROUTE_BUILD)/final.v $(ROUTE_BUILD)/final.spef \
 	constraints/ran_tile_func.sdc constraints/ran_tile_shift.sdc
+$(wordlist 2,$(words $(TILE_HANDOFF_FILES)),$(TILE_HANDOFF_FILES)): $(firstword $(TILE_HANDOFF_FILES))
+	test -f $@

@@ -119,17 +119,19 @@ TOP_ECO ?= 1
 TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),eco,route).odb
 
 ran_top-final: $(TOP_BUILD)/final.gds
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: \
-		$(TOP_FINISH_INPUT) $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds $(TOP_BUILD)/final.signature
+$(TOP_BUILD)/final.odb: $(TOP_FINISH_INPUT) $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds $(TOP_BUILD)/final.signature
 	$(call top_route_stage,finish,$<,$(TOP_BUILD)/final.odb,FINAL_DEF=$(TOP_BUILD)/final.def \
 		FINAL_GDS=$(TOP_BUILD)/final.gds FINAL_VERILOG=$(TOP_BUILD)/final.v FINAL_SPEF=$(TOP_BUILD)/final.spef)
 $(TOP_BUILD)/final.signature: $(TOP_FINISH_INPUT) $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds flow/scripts/finish.tcl \
 	$(FINISH_KIT_SCRIPTS)
+$(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	test -f $@
 
 # Hand-off views of the top
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/,ran_top.gds ran_top.v ran_top.spef ran_top_func.sdc ran_top_shift.sdc)
 ran_top-handoff: $(TOP_HANDOFF_FILES)
-$(TOP_HANDOFF_FILES) &: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/handoff.signature
+$(firstword $(TOP_HANDOFF_FILES)): $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+		$(TOP_BUILD)/handoff.signature
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/ran_top.gds
 	cp $(TOP_BUILD)/final.v $(TOP_HANDOFF)/ran_top.v
@@ -138,6 +140,8 @@ $(TOP_HANDOFF_FILES) &: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)
 	ls -l $(TOP_HANDOFF)
 $(TOP_BUILD)/handoff.signature: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
 	constraints/ran_top_func.sdc constraints/ran_top_shift.sdc
+$(wordlist 2,$(words $(TOP_HANDOFF_FILES)),$(TOP_HANDOFF_FILES)): $(firstword $(TOP_HANDOFF_FILES))
+	test -f $@
 
 # Picture of the routed top
 ran_top-routed-image: doc/images/ran_top_routed.png

@@ -32,12 +32,32 @@ def settings_read(path):
     return set(TCL_SETTING.findall(text)), sourced
 
 
+def read(path):
+    try:
+        with open(path) as stream:
+            return stream.read()
+    except FileNotFoundError:
+        return None
+
+
+def write(path, text, mtime_ns=None):
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path + ".part", "w") as stream:
+        stream.write(text)
+    if mtime_ns is not None:
+        os.utime(path + ".part", ns=(mtime_ns, mtime_ns))
+    os.replace(path + ".part", path)
+
+
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: signature.py SIGNATURE [FILE ...] [NAME=VALUE ...]")
-    signature = sys.argv[1]
-    files = [argument for argument in sys.argv[2:] if "=" not in argument]
-    values = [argument for argument in sys.argv[2:] if "=" in argument]
+    arguments = sys.argv[1:]
+    dry_run = "--dry-run" in arguments
+    arguments = [argument for argument in arguments if argument != "--dry-run"]
+    if not arguments:
+        sys.exit("usage: signature.py [--dry-run] SIGNATURE [FILE ...] [NAME=VALUE ...]")
+    signature = arguments[0]
+    files = [argument for argument in arguments[1:] if "=" not in argument]
+    values = [argument for argument in arguments[1:] if "=" in argument]
 
     # Hash every file, and follow the scripts into the files they source and the settings they read
     lines = []
@@ -54,8 +74,8 @@ def main():
             continue
         lines.append(f"file {path} {file_hash(path)}")
         if path.endswith((".tcl", ".sdc", ".py")):
-            read, sourced = settings_read(path)
-            names |= read - UNSIGNED
+            read_names, sourced = settings_read(path)
+            names |= read_names - UNSIGNED
             pending.extend(sourced)
 
         # Files named by the settings read so far, such as a pin plan or the constraints
@@ -69,17 +89,26 @@ def main():
     lines += [f"value {value}" for value in values]
     text = "".join(line + "\n" for line in lines)
 
-    # Rewrite the signature only when its content changed
-    try:
-        with open(signature) as stream:
-            old = stream.read()
-    except FileNotFoundError:
-        old = None
-    if text != old:
-        os.makedirs(os.path.dirname(signature) or ".", exist_ok=True)
-        with open(signature + ".part", "w") as stream:
-            stream.write(text)
-        os.replace(signature + ".part", signature)
+    # Keep the last signature that a build has seen while make -n tries another, so that going back to it
+    # rebuilds nothing. A run that builds drops it.
+    old = read(signature)
+    kept = signature + ".kept"
+    kept_text = read(kept)
+    if kept_text is not None:
+        kept_mtime, _, kept_text = kept_text.partition("\n")
+    if text == old:
+        if kept_text is not None and not dry_run:
+            os.remove(kept)
+    elif kept_text is not None and text == kept_text:
+        write(signature, text, int(kept_mtime))
+        os.remove(kept)
+        print(f"signature: {signature} is back to its last built content", file=sys.stderr)
+    else:
+        if dry_run and kept_text is None and old is not None:
+            write(kept, f"{os.stat(signature).st_mtime_ns}\n{old}")
+        elif not dry_run and kept_text is not None:
+            os.remove(kept)
+        write(signature, text)
         if old is None:
             print(f"signature: {signature} is new", file=sys.stderr)
         else:
