@@ -138,7 +138,8 @@ only, `rumur`.
 | `make ran_top-eco-vt` | the threshold-voltage ECO on the routed top (the finish does not read it) |
 | `make ran_tile-routed-image`, `make ran_top-routed-image` | the pictures of the routed levels |
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/LEVEL/handoff` |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each, then every own check, each step whatever the one before it gave; the summary is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, alone; (3) the top's sign-off run with 11, beside the tile's with 2 and, one at a time, `xcheck`, `scan`, `measure-final`, `ir-map` and `ir-map-bad` with 2; (4) `flat-timing` and `flat-timing-bad` with 2 each. From an empty build folder it should take about 4 h 45 min, if the routers' times of runs tile-09, top-07 and top-08 scale to these thread counts; no run has timed it yet. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
 | `make flat-timing`, `make flat-timing-bad` | flat timing of the top with all eight tiles as logic, at the slow and fast corners in both modes, from the sign-off runs' netlists and SPEFs, and the same on three bad inputs |
