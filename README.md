@@ -100,9 +100,10 @@ halo around the tiles, run top-09), so `make` here builds a top that no run has 
   top-06, top-07 and top-08), with the top's detailed router stopped after three iterations and the ECO's stage run
   in a build folder of its own from the same inputs; no single uninterrupted run from an empty clone exists, and
   none of this commit's grid.
-- Both levels' routing stages now run `flow/scripts/route.tcl`, whose change rebuilds the tile from its global
-  route on. The tile's stage runs the same commands as in run tile-09, but the rebuilt tile has not been routed or
-  signed off yet.
+- Both levels' global-route stages now run `flow/scripts/route.tcl`, whose change rebuilds the tile from its
+  global route on. Run with 2 threads on the tree databases of runs tile-09 and top-06, the stage wrote
+  databases equal byte for byte to the global routes of runs tile-09 and top-07. The tile has not been routed
+  again since.
 - The hub is 50,147 cells after the tree, repairs and the ECO against the plan's 14,000 (27,383 synthesized). The
   per-tile response FIFOs, the reorder buffer's valid and status flip-flops and the host FIFOs hold most of its
   8,112 flip-flops.
