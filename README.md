@@ -99,10 +99,11 @@ halo around the tiles, run top-09), so `make` here builds a top that no run has 
 - `make signoff` has run to its end only across sessions, in one clone brought forward between them (runs tile-09,
   top-06, top-07 and top-08), with the top's detailed router stopped after three iterations and the ECO's stage run
   in a build folder of its own from the same inputs; no single uninterrupted run from an empty clone exists, and
-  none of this commit's grid. Its stage rules depend on their scripts and inputs but not on the settings in
-  `flow/*.mk`, so a changed setting alone does not rebuild a stage.
-- `flow/scripts/top_route.tcl` repeats the first half of the tile's `route.tcl`, so that the signed-off tile is
-  not rebuilt by a change to the top's stage; the two are to be folded together at the tile's next rebuild.
+  none of this commit's grid.
+- Both levels' global-route stages now run `flow/scripts/route.tcl`, whose change rebuilds the tile from its
+  global route on. Run with 2 threads on the tree databases of runs tile-09 and top-06, the stage wrote
+  databases equal byte for byte to the global routes of runs tile-09 and top-07. The tile has not been routed
+  again since.
 - The hub is 50,147 cells after the tree, repairs and the ECO against the plan's 14,000 (27,383 synthesized). The
   per-tile response FIFOs, the reorder buffer's valid and status flip-flops and the host FIFOs hold most of its
   8,112 flip-flops.
@@ -138,12 +139,20 @@ only, `rumur`.
 | `make ran_top-eco-vt` | the threshold-voltage ECO on the routed top (the finish does not read it) |
 | `make ran_tile-routed-image`, `make ran_top-routed-image` | the pictures of the routed levels |
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/LEVEL/handoff` |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each, then every own check, each step whatever the one before it gave; the summary is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, alone; (3) the top's sign-off run with 11, beside the tile's with 2 and, one at a time, `xcheck`, `scan`, `measure-final`, `ir-map` and `ir-map-bad` with 2; (4) `flat-timing` and `flat-timing-bad` with 2 each. From an empty build folder it should take about 4 h 45 min, if the routers' times of runs tile-09, top-07 and top-08 scale to these thread counts; no run has timed it yet. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
 | `make flat-timing`, `make flat-timing-bad` | flat timing of the top with all eight tiles as logic, at the slow and fast corners in both modes, from the sign-off runs' netlists and SPEFs, and the same on three bad inputs |
 | `make ir-map`, `make ir-map-bad` | the worst static drop per tile instance and for the hub, fed from the bumps, and the same with one bump per rail |
 | `make xcheck` | the four-state reset simulation of both levels |
+
+Each stage's output depends on a signature beside it in the build folder (`ran_tile/cts.signature`, for example):
+the hashes of the stage's scripts, of the files that they source or that its settings name and of its inputs, and
+the settings that its scripts read, whether from `flow/*.mk` or from the command line. Make rewrites a signature
+only when its content changes, so a fresh checkout or a touched file rebuilds nothing, and a changed setting
+rebuilds its stage and the stages after it. Thread counts are left out. A build folder made before the
+signatures has none, so that make builds each of its stages once more.
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
