@@ -34,11 +34,25 @@ if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $clock_min_layer-$::env(MAX_ROUTING_LAYER)
 
+# Route the hardened blocks as cells, as the routing stage does
+set cell_masters {}
+foreach name $::env(ROUTE_CELL_MASTERS) {
+  lappend cell_masters [[ord::get_db] findMaster $name]
+}
+proc set_master_type {type} {
+  global cell_masters
+  foreach master $cell_masters {
+    $master setType $type
+  }
+}
+set_global_routing_layer_adjustment $::env(MAX_ROUTING_LAYER) $::env(ROUTE_TOP_LAYER_ADJUSTMENT)
+
 # Repair slew, setup and hold between the routes
 # An empty ECO_SETUP_MARGIN leaves setup out, for a level that meets it; hold repair then keeps setup slack at 0.
 set start [clock seconds]
 remove_fillers
 set before [instance_states]
+set_master_type CORE
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 puts "repair_design: [elapsed $start]"
@@ -70,6 +84,7 @@ foreach inst [[block] getInsts] {
   }
 }
 puts "ECO locks [llength $locked] unchanged instances for legalization"
+set_master_type BLOCK
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -78,6 +93,7 @@ foreach inst $locked {
 # Fill the rows again before routing, since decap placed after routing can break spacing to the wires
 filler_placement $platform(FILL_CELLS)
 global_connect
+set_master_type CORE
 
 # Take the wires off every net of a new, resized or moved instance
 set changed 0
@@ -102,6 +118,7 @@ dict for {name net} $touched {
 }
 puts "ECO changed $changed instances and takes the wires off [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $::env(ROUTE_REPORTS)/congestion_eco.rpt
+set_master_type BLOCK
 puts "repair: [elapsed $start]"
 report_cell_figures eco
 
