@@ -34,17 +34,7 @@ if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $clock_min_layer-$::env(MAX_ROUTING_LAYER)
 
-# Route the hardened blocks as cells, as the routing stage does
-set cell_masters {}
-foreach name $::env(ROUTE_CELL_MASTERS) {
-  lappend cell_masters [[ord::get_db] findMaster $name]
-}
-proc set_master_type {type} {
-  global cell_masters
-  foreach master $cell_masters {
-    $master setType $type
-  }
-}
+# Keep the top layer's capacity, as the routing stage does
 set_global_routing_layer_adjustment $::env(MAX_ROUTING_LAYER) $::env(ROUTE_TOP_LAYER_ADJUSTMENT)
 
 # Repair slew, setup and hold between the routes
@@ -52,6 +42,8 @@ set_global_routing_layer_adjustment $::env(MAX_ROUTING_LAYER) $::env(ROUTE_TOP_L
 set start [clock seconds]
 remove_fillers
 set before [instance_states]
+
+# Route the hardened blocks as cells, as the routing stage does
 set_master_type CORE
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

@@ -159,3 +159,10 @@ proc report_cell_figures {stage} {
     [expr {100 * [dict get $figures slvt_share]}]]
   return $figures
 }
+
+# Give the blocks that global routing takes as cells (ROUTE_CELL_MASTERS) a master type
+proc set_master_type {type} {
+  foreach name $::env(ROUTE_CELL_MASTERS) {
+    [[ord::get_db] findMaster $name] setType $type
+  }
+}

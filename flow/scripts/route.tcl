@@ -14,16 +14,6 @@ file mkdir $::env(ROUTE_REPORTS)
 # The global router blocks the layer above a block's top obstruction when that is the top routing layer, which
 # would leave no M7 over the tiles for the leaf wires. As an ordinary cell a tile blocks only its own shapes
 # (M1 to M6). Detailed placement and the later stages see it as a block again.
-set cell_masters {}
-foreach name $::env(ROUTE_CELL_MASTERS) {
-  lappend cell_masters [[ord::get_db] findMaster $name]
-}
-proc set_master_type {type} {
-  global cell_masters
-  foreach master $cell_masters {
-    $master setType $type
-  }
-}
 set_master_type CORE
 
 # Route globally
