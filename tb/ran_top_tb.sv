@@ -215,6 +215,11 @@ module ran_top_tb;
   realtime       last_leaf_broadcast_ns;
   realtime       last_leaf_response_ns;
   realtime       first_accept_after_reset_ns;
+
+  // Arrival times at each tile's leaf ports during the power virus
+  bit            virus_recording;
+  realtime       virus_broadcast_ns [TILES][$];
+  realtime       virus_response_ns [TILES][$];
   bit            ready_seen_after_reset;
   realtime       ready_rise_ns;
 
@@ -789,6 +794,9 @@ module ran_top_tb;
       if (opcode == OPCODE_BROADCAST) begin
         leaf_broadcasts_seen++;
         last_leaf_broadcast_ns = $realtime;
+        if (virus_recording) begin
+          virus_broadcast_ns[leaf / tile_leaf_count].push_back($realtime);
+        end
       end else begin
         leaf_writes_seen++;
       end
@@ -977,6 +985,13 @@ module ran_top_tb;
       end
       if (leaf_rsp_valid != '0) begin
         last_leaf_response_ns = $realtime;
+      end
+      if (virus_recording) begin
+        for (int i = 0; i < leaf_count; i++) begin
+          if (leaf_rsp_valid[i]) begin
+            virus_response_ns[i / tile_leaf_count].push_back($realtime);
+          end
+        end
       end
     end
   end
@@ -2043,12 +2058,24 @@ module ran_top_tb;
     drain("traffic after BIST");
   endtask
 
+  // Arrivals within a window, both ends included
+  function automatic int count_within(realtime times[$], realtime from_ns, realtime to_ns);
+    int count = 0;
+    foreach (times[i]) begin
+      if (times[i] >= from_ns && times[i] <= to_ns) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_workload();
     logic [59:0] a;
     realtime     window_start_ns;
     realtime     window_end_ns;
     longint      broadcasts_before;
     int          released;
+    int          window_cycles;
 
     reset_both();
     configure(8);
@@ -2073,6 +2100,7 @@ module ran_top_tb;
     // Broadcast back to back and release the answers after the first copies land
     $display("[%s] broadcasts with the leaf answers released", test_name);
     broadcasts_before = leaf_broadcasts_seen;
+    virus_recording = 1;
     for (int n = 0; n < 240; n++) begin
       broadcast(leaf_address(0, 0, 24'h1010), n % 2 ? 64'haaaa_aaaa_aaaa_aaaa : 64'h5555_5555_5555_5555);
       if (n >= 16 && n % 3 == 0) begin
@@ -2106,6 +2134,18 @@ module ran_top_tb;
     end
     $display("FIGURE virus_start_ns %0d", longint'(window_start_ns));
     $display("FIGURE virus_end_ns %0d", longint'(window_end_ns));
+    virus_recording = 0;
+
+    // Report the rates of the window per tile
+    // A broadcast reaches a tile once and leaves it on all of its leaf ports, so its copies count an eighth each.
+    window_cycles = int'((window_end_ns - window_start_ns) / core_period_ns) + 1;
+    $display("FIGURE virus_cycles %0d", window_cycles);
+    for (int t = 0; t < tile_count; t++) begin
+      $display("FIGURE virus_tile%0d_broadcasts_per_cycle %0.3f", t,
+               real'(count_within(virus_broadcast_ns[t], window_start_ns, window_end_ns)) / tile_leaf_count / window_cycles);
+      $display("FIGURE virus_tile%0d_responses_per_cycle %0.3f", t,
+               real'(count_within(virus_response_ns[t], window_start_ns, window_end_ns)) / window_cycles);
+    end
   endtask
 
   task automatic test_errors();
@@ -2867,6 +2907,7 @@ module ran_top_tb;
     leaf_reads_seen = 0;
     last_leaf_broadcast_ns = 0;
     last_leaf_response_ns = 0;
+    virus_recording = 0;
     first_accept_after_reset_ns = 0;
     ready_rise_ns = 0;
     ready_seen_after_reset = 0;
