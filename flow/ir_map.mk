@@ -1,5 +1,7 @@
 # IR drop map of the top
 
+include flow/virus_activity.mk
+
 IR_BUILD := $(BUILD)/ir_map
 IR_INPUT ?= $(BUILD)/ran_top/final.odb
 IR_TILE_INPUT ?= $(BUILD)/ran_tile/final.odb
