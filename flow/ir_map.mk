@@ -5,33 +5,58 @@ include flow/virus_activity.mk
 IR_BUILD := $(BUILD)/ir_map
 IR_INPUT ?= $(BUILD)/ran_top/final.odb
 IR_TILE_INPUT ?= $(BUILD)/ran_tile/final.odb
-IR_THREADS ?= 2
+IR_TOP_SPEF ?= $(BUILD)/ran_top/final.spef
+IR_TILE_SPEF ?= $(BUILD)/ran_tile/final.spef
+IR_ACTIVITY ?= $(VIRUS_ACTIVITY)
+IR_BUMPS ?= signoff/ran_top.bumps.toml
+IR_SCALE ?= 1.25
+IR_THREADS ?= 4
+IR_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 
 # Settings of the analysis
-IR_SETTINGS = PLATFORM_VARS=$(BUILD)/ran_top/platform.tcl THREADS=$(IR_THREADS) SDC_FILE=constraints/ran_top_func.sdc \
-	IR_INPUT_ACTIVITY=0.5 IR_SRAM_MW=3.0 IR_SOURCE_SIZE=1.0 IR_LIMITS=signoff/ran_top.limits.toml
+IR_SETTINGS = THREADS=$(IR_THREADS) IR_SCOPE=ran_top_tb/dut IR_MIN_COVERED_PCT=95 IR_SCALE=$(IR_SCALE) \
+	IR_TILE_INPUT=$(IR_TILE_INPUT) IR_TILE_SPEF=$(IR_TILE_SPEF) IR_TOP_SPEF=$(IR_TOP_SPEF) \
+	IR_SRAM_MW=3.0 IR_SOURCE_SIZE=1.0 IR_LIMITS="signoff/ran_top.limits.toml signoff/ran_tile.limits.toml"
 
-# Run one step of the map: $(1) step, $(2) top database, $(3) bump table, $(4) output folder
-ir_map_step = mkdir -p $(4) && $(IR_SETTINGS) IR_STEP=$(1) STAGE_INPUT=$(2) IR_BUMPS=$(3) IR_FOLDER=$(4) \
-	IR_TILE_INPUT=$(IR_TILE_INPUT) IR_TILE_POWER=$(4)/tile_power.txt IR_REPORT=$(4)/ir_map.rpt \
-	$(if $(filter tile,$(1)),PLATFORM_VARS=$(BUILD)/ran_tile/platform.tcl SDC_FILE=constraints/ran_tile_func.sdc) \
-	openroad -no_init -exit -threads $(IR_THREADS) flow/scripts/ir_map.tcl 2>&1 | tee $(4)/$(1).log; \
+# Run the tile's own drop of every instance: $(1) output folder, $(2) activity file
+ir_tile_step = mkdir -p $(1) && $(IR_SETTINGS) IR_STEP=tile IR_ACTIVITY=$(2) IR_INSTANCES="$(IR_TILES)" IR_FOLDER=$(1) \
+	PLATFORM_VARS=$(BUILD)/ran_tile/platform.tcl SDC_FILE=constraints/ran_tile_func.sdc \
+	openroad -no_init -exit -threads $(IR_THREADS) flow/scripts/ir_map.tcl 2>&1 | tee $(1)/tile.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Run the top's drop and add the levels: $(1) output folder, $(2) activity file, $(3) bump table
+ir_top_step = mkdir -p $(1) && $(IR_SETTINGS) IR_STEP=top IR_ACTIVITY=$(2) IR_BUMPS=$(3) IR_FOLDER=$(1) \
+	STAGE_INPUT=$(IR_INPUT) IR_REPORT=$(1)/ir_map.rpt \
+	PLATFORM_VARS=$(BUILD)/ran_top/platform.tcl SDC_FILE=constraints/ran_top_func.sdc \
+	openroad -no_init -exit -threads $(IR_THREADS) flow/scripts/ir_map.tcl 2>&1 | tee $(1)/top.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: ir-map ir-map-bad
 
-# Worst drop per tile instance and for the hub, held to the specification's limit
+# Worst drop per tile instance and for the hub at the scaled virus power, held to the specification's limit
 ir-map:
-	$(call ir_map_step,tile,$(IR_INPUT),signoff/ran_top.bumps.toml,$(IR_BUILD)/map)
-	$(call ir_map_step,top,$(IR_INPUT),signoff/ran_top.bumps.toml,$(IR_BUILD)/map)
+	rm -rf $(IR_BUILD)/map
+	$(call ir_tile_step,$(IR_BUILD)/map,$(IR_ACTIVITY))
+	$(call ir_top_step,$(IR_BUILD)/map,$(IR_ACTIVITY),$(IR_BUMPS))
 
-# The same map fed by one bump of each rail in a corner of the die must fail on the limit
+# The map must fail with one bump of each rail in a corner of the die, with the activity of the RTL instead of
+# the netlists, and with no activity file. The first case reuses the tiles' results of make ir-map if it ran.
 ir-map-bad:
-	mkdir -p $(IR_BUILD)/bad
+	rm -rf $(IR_BUILD)/bad
+	mkdir -p $(IR_BUILD)/bad/bumps
+	if ls $(IR_BUILD)/map/tile_u_tile*.txt > /dev/null 2>&1; then cp $(IR_BUILD)/map/tile_u_tile*.txt $(IR_BUILD)/bad/bumps/; \
+		else $(call ir_tile_step,$(IR_BUILD)/bad/bumps,$(IR_ACTIVITY)); fi
 	awk '/^sources\./ {print; getline; sub(/\], \[.*/, "]"); print; print "]"; next} /^\[power\]|^#/ {print}' \
-		signoff/ran_top.bumps.toml > $(IR_BUILD)/bad/one_bump.toml
-	$(call ir_map_step,tile,$(IR_INPUT),$(IR_BUILD)/bad/one_bump.toml,$(IR_BUILD)/bad)
-	if ( $(call ir_map_step,top,$(IR_INPUT),$(IR_BUILD)/bad/one_bump.toml,$(IR_BUILD)/bad) ); then \
-		echo "ir-map-bad: the check passed on one bump per rail"; exit 1; fi
-	grep -q "IR MAP FAIL: worst static drop" $(IR_BUILD)/bad/top.log
-	echo "ir-map-bad: the check failed on the limit, as it must"
+		$(IR_BUMPS) > $(IR_BUILD)/bad/one_bump.toml
+	if ( $(call ir_top_step,$(IR_BUILD)/bad/bumps,$(IR_ACTIVITY),$(IR_BUILD)/bad/one_bump.toml) ); then \
+		echo "ir-map-bad: the map passed on one bump per rail"; exit 1; fi
+	grep -q "IR MAP FAIL: worst static drop" $(IR_BUILD)/bad/bumps/top.log
+	echo "ir-map-bad: the map failed on the limit with one bump per rail, as it must"
+	if ( $(call ir_tile_step,$(IR_BUILD)/bad/rtl,tests/cases/ir_map_rtl_activity.vcd) ); then \
+		echo "ir-map-bad: the map took the activity of the RTL"; exit 1; fi
+	grep -q "IR MAP FAIL: the activity file covers" $(IR_BUILD)/bad/rtl/tile.log
+	echo "ir-map-bad: the map failed on the activity of the RTL, as it must"
+	if ( $(call ir_top_step,$(IR_BUILD)/bad/missing,$(IR_BUILD)/bad/missing/none.vcd,$(IR_BUMPS)) ); then \
+		echo "ir-map-bad: the map ran without an activity file"; exit 1; fi
+	grep -q "IR MAP FAIL: cannot read the activity file" $(IR_BUILD)/bad/missing/top.log
+	echo "ir-map-bad: the map failed without an activity file, as it must"

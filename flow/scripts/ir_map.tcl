@@ -13,11 +13,62 @@ proc require_file {path what} {
   }
 }
 
-# Apply the virus activity
-# Every request and leaf response of the virus carries alternating data, so the inputs toggle every second cycle
-# on average. The registers and gates behind them take their activity from the inputs by propagation.
-proc set_virus_activity {} {
-  set_power_activity -input -activity $::env(IR_INPUT_ACTIVITY) -duty 0.5
+# Annotate the activity of one scope of the virus run and check that it covers the cells
+# Pins of cells without Liberty (none in a finished level) and supply pins are not counted.
+proc read_activity {scope skip_masters} {
+  puts "Reading the activity of $scope from $::env(IR_ACTIVITY)"
+  if {[catch {read_vcd -scope $scope $::env(IR_ACTIVITY)} message]} {
+    fail "read_vcd of $scope: $message"
+  }
+  set pins 0
+  set annotated 0
+  set clocked 0
+  foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL" || [lsearch -exact $skip_masters [get_property $inst ref_name]] >= 0} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+        continue
+      }
+      incr pins
+      switch [lindex [get_property $pin activity] 2] {
+        vcd {incr annotated}
+        clock {incr clocked}
+      }
+    }
+  }
+
+  # Count the pins of the ungated clock tree too, which STA gives the clock's own activity
+  set share [expr {$pins ? 100.0 * ($annotated + $clocked) / $pins : 0}]
+  puts [format "Activity: %d of %d pins from the file and %d on the ungated clock tree (%.1f%%) in %s" \
+    $annotated $pins $clocked $share $scope]
+  if {$share < $::env(IR_MIN_COVERED_PCT)} {
+    fail [format "the activity file covers %.1f%% of the pins in %s, less than %s%%" $share $scope \
+      $::env(IR_MIN_COVERED_PCT)]
+  }
+}
+
+# Write a copy of a macro's Liberty without its timing groups
+# STA propagates activities from the roots of its timing graph only. A macro output with a clock arc is no root,
+# so the logic that it drives would keep no activity at all, whatever the activity file holds.
+proc power_view {library} {
+  set folder [file join $::env(IR_FOLDER) power_views]
+  file mkdir $folder
+  set view [file join $folder [regsub {\.gz$} [file tail $library] ""]]
+  set input [open "|zcat -f $library"]
+  set output [open $view w]
+  set depth 0
+  while {[gets $input line] >= 0} {
+    if {$depth == 0 && ![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      puts $output $line
+      continue
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  }
+  close $input
+  close $output
+  return $view
 }
 
 # Total power of the loaded design in watts
@@ -25,34 +76,112 @@ proc total_power {} {
   return [lindex [sta::design_power [sta::cmd_scene]] 3]
 }
 
-# Tile power at the virus activity
+# Supply voltage of the slow corner
+proc supply_voltage {} {
+  global platform
+  set library [lindex $platform(WC_NLDM_LIB_FILES) 0]
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} [exec sh -c "zcat -f $library | grep -m1 nom_voltage"] -> supply]} {
+    fail "no nominal voltage in $library"
+  }
+  return $supply
+}
+
+# Solve one rail and return the worst drop per group of instances
+# groups maps an instance name to its group; every other instance falls in the group named by others.
+proc solve_rail {net supply vsrc groups others stem} {
+  set voltages [file join $::env(IR_FOLDER) $stem.voltage.csv]
+  file delete $voltages
+  if {$vsrc eq ""} {
+    analyze_power_grid -net $net -voltage_file $voltages
+  } else {
+    analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
+  }
+  require_file $voltages "voltages of $net"
+  set stream [open $voltages]
+  gets $stream
+  set worst [dict create]
+  set rows 0
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] inst pin layer x y voltage
+    set group [expr {[dict exists $groups $inst] ? [dict get $groups $inst] : $others}]
+    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
+    if {![dict exists $worst $group] || $drop > [lindex [dict get $worst $group] 0]} {
+      dict set worst $group [list $drop "$inst at $x $y"]
+    }
+    incr rows
+  }
+  close $stream
+  if {!$rows} {
+    fail "PSM wrote no voltages for $net"
+  }
+  return $worst
+}
+
+set supply [supply_voltage]
+set scale $::env(IR_SCALE)
+if {!([string is double -strict $scale] && $scale > 0)} {
+  fail "the power scale $scale is not a positive number"
+}
+file mkdir $::env(IR_FOLDER)
+require_file $::env(IR_ACTIVITY) "activity file"
+
+# Tile's own drop for each instance, from its supply pins to its cells
 if {$::env(IR_STEP) eq "tile"} {
   require_file $::env(IR_TILE_INPUT) "tile database"
+  require_file $::env(IR_TILE_SPEF) "tile parasitics"
   read_libraries
   read_db $::env(IR_TILE_INPUT)
   read_constraints
-  estimate_parasitics -placement
-  set_virus_activity
-  report_power
-  set tile_power [total_power]
-  if {!($tile_power > 0)} {
-    fail "the tile has no power"
+  read_spef $::env(IR_TILE_SPEF)
+  puts "Supply: $supply V"
+  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VSS -voltage 0
+
+  foreach instance $::env(IR_INSTANCES) {
+    read_activity $::env(IR_SCOPE)/$instance {}
+    set power [total_power]
+    if {!($power > 0)} {
+      fail "$instance has no power"
+    }
+    puts [format "%s: %.2f mW at the virus activity" $instance [expr {$power * 1e3}]]
+
+    # Feed each rail over the tile's own pins
+    set result [open [file join $::env(IR_FOLDER) tile_$instance.txt] w]
+    puts $result "power $power"
+    foreach net {VDD VSS} {
+      set worst [dict get [solve_rail $net $supply "" {} cells tile_${instance}_$net] cells]
+      puts $result "$net [lindex $worst 0] [lindex $worst 1]"
+      puts [format "%s: worst %s drop inside the tile %.2f mV at %s" $instance $net [expr {[lindex $worst 0] * 1e3}] \
+        [lindex $worst 1]]
+    }
+    close $result
   }
-  set stream [open $::env(IR_TILE_POWER) w]
-  puts $stream $tile_power
-  close $stream
-  puts [format "Tile power: %.2f mW at input activity %s" [expr {$tile_power * 1e3}] $::env(IR_INPUT_ACTIVITY)]
   exit 0
 }
 
 # Top database with the hub at the virus activity
 require_file $::env(STAGE_INPUT) "top database"
-require_file $::env(IR_TILE_POWER) "tile power"
+require_file $::env(IR_TOP_SPEF) "top parasitics"
 require_file $::env(IR_BUMPS) "bump table"
-require_file $::env(IR_LIMITS) "limits"
-load_stage
-estimate_parasitics -placement
-set_virus_activity
+foreach path $::env(IR_LIMITS) {
+  require_file $path "limits"
+}
+
+# Read the standard cells and the macros' power views
+foreach library $platform(WC_NLDM_LIB_FILES) {
+  if {[string match "asap7sc7p5t_*" [file tail $library]]} {
+    read_liberty $library
+  } else {
+    read_liberty [power_view $library]
+  }
+}
+read_db $::env(STAGE_INPUT)
+read_constraints
+read_spef $::env(IR_TOP_SPEF)
+puts "Supply: $supply V"
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+read_activity $::env(IR_SCOPE) {ran_tile}
 
 # Give the mesh layers a resistance
 # The platform has none for M8 and M9, so they get the values that the grid stage gives them. PSM reads them
@@ -60,42 +189,57 @@ set_virus_activity
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Supply voltage of the slow corner
-set library [lindex $platform(WC_NLDM_LIB_FILES) 0]
-if {![regexp {nom_voltage\s*:\s*([0-9.]+)} [exec sh -c "zcat -f $library | grep -m1 nom_voltage"] -> supply]} {
-  fail "no nominal voltage in $library"
-}
-puts "Supply: $supply V"
-
 # Set macro powers
 # PSM adds a user power to the power that STA finds for the same instance, so each macro gets the difference.
-set stream [open $::env(IR_TILE_POWER)]
-set tile_power [string trim [read $stream]]
-close $stream
 set sram_power [expr {$::env(IR_SRAM_MW) * 1e-3}]
 set scene [sta::cmd_scene]
 set tiles {}
+set srams 0
+set macros_found 0.0
+set groups [dict create]
 foreach inst [[block] getInsts] {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {$master eq "ran_tile"} {
-    set power $tile_power
-    lappend tiles [$inst getName]
+    set path [file join $::env(IR_FOLDER) tile_$name.txt]
+    require_file $path "result of the tile step for $name"
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+      set tile($name,[lindex $line 0]) [lrange $line 1 end]
+    }
+    close $stream
+    foreach key {power VDD VSS} {
+      if {![info exists tile($name,$key)] || ![string is double -strict [lindex $tile($name,$key) 0]]} {
+        fail "no $key in $path"
+      }
+    }
+    set power [lindex $tile($name,power) 0]
+    lappend tiles $name
+    dict set groups $name $name
   } elseif {[string match "fakeram*" $master]} {
     set power $sram_power
+    incr srams
   } else {
     continue
   }
-  set found [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power - $found}]
+  set found [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]
+  set macros_found [expr {$macros_found + $found}]
+  set_pdnsim_inst_power -inst $name -power [expr {$power - $found}]
 }
 set tiles [lsort $tiles]
 if {![llength $tiles]} {
   fail "the top holds no tile"
 }
 report_power
-set design_power [expr {[total_power] + [llength $tiles] * $tile_power}]
-puts [format "Design power: %.1f mW, %.1f mW per tile, %d tiles" [expr {$design_power * 1e3}] \
-  [expr {$tile_power * 1e3}] [llength $tiles]]
+set tiles_power 0.0
+foreach name $tiles {
+  set tiles_power [expr {$tiles_power + [lindex $tile($name,power) 0]}]
+}
+set hub_power [expr {[total_power] - $macros_found}]
+set design_power [expr {$hub_power + $srams * $sram_power + $tiles_power}]
+puts [format "Virus power: %.1f mW, hub cells %.1f mW, %d SRAMs at %.1f mW, %d tiles %.1f mW" \
+  [expr {$design_power * 1e3}] [expr {$hub_power * 1e3}] $srams $::env(IR_SRAM_MW) [llength $tiles] \
+  [expr {$tiles_power * 1e3}]]
 
 # Read the bump feed points
 set stream [open $::env(IR_BUMPS)]
@@ -117,7 +261,6 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # Write one source file for each rail
-file mkdir $::env(IR_FOLDER)
 foreach net {VDD VSS} voltage [list $supply 0] {
   set count [expr {[llength $points($net)] / 3}]
   if {!$count} {
@@ -132,79 +275,86 @@ foreach net {VDD VSS} voltage [list $supply 0] {
   puts "$net: $count feed points on M9"
 }
 
-# Solve each rail
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0
+# Solve each rail from the bumps
+# PSM joins the supply pin shapes of a macro in one node, so a tile's pins are taken at that node's voltage.
 foreach net {VDD VSS} {
-  set voltages($net) [file join $::env(IR_FOLDER) $net.voltage.csv]
-  file delete $voltages($net)
-  analyze_power_grid -net $net -vsrc $sources($net) -voltage_file $voltages($net)
-}
-
-# Worst drop per tile and for the hub
-# A tile's drop is taken at its M6 supply pins, the hub's at its cells' and SRAMs' pins.
-foreach net {VDD VSS} {
-  set stream [open $voltages($net)]
-  gets $stream
-  set rows 0
-  while {[gets $stream line] >= 0} {
-    lassign [split $line ,] inst pin layer x y voltage
-    set group [expr {[lsearch -exact $tiles $inst] >= 0 ? $inst : "hub"}]
-    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
-    if {![info exists worst($net,$group)] || $drop > $worst($net,$group)} {
-      set worst($net,$group) $drop
-      set where($net,$group) "$x $y $layer"
-    }
-    incr rows
-  }
-  close $stream
-  if {!$rows} {
-    fail "PSM wrote no voltages for $net"
-  }
+  set top($net) [solve_rail $net $supply $sources($net) $groups hub top_$net]
 }
 
 # Limit from the specification
-set stream [open $::env(IR_LIMITS)]
-set limits [read $stream]
-close $stream
-if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $limits -> limit]} {
-  fail "no ir_drop_pct in $::env(IR_LIMITS)"
+# The limits give each level's share at the virus power, so the bar at the scaled power is their sum times the scale.
+set limit 0.0
+foreach path $::env(IR_LIMITS) {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $text -> share]} {
+    fail "no ir_drop_pct in $path"
+  }
+  lappend shares $share
+  set limit [expr {$limit + $share}]
 }
+set limit [expr {$limit * $scale}]
 
-# Write the table
+# Add the levels per instance and scale
+# A static grid is linear, so every drop at the scaled power is the solved drop times the scale.
 set report [open $::env(IR_REPORT) w]
-puts $report "Static IR drop per instance at the virus power, from the bumps"
-puts $report "Database: $::env(STAGE_INPUT)"
-puts $report [format "Supply: %.3f V, limit %.2f%% on each rail" $supply $limit]
-puts $report [format "Design power: %.1f mW, %.2f mW per tile, %.1f mW per SRAM, input activity %s" \
-  [expr {$design_power * 1e3}] [expr {$tile_power * 1e3}] $::env(IR_SRAM_MW) $::env(IR_INPUT_ACTIVITY)]
+puts $report [format "Static IR drop per instance at %s times the virus power, tile and top added" $scale]
+puts $report "Top database: $::env(STAGE_INPUT)"
+puts $report "Tile database: $::env(IR_TILE_INPUT)"
+puts $report "Activity: $::env(IR_ACTIVITY) (scope $::env(IR_SCOPE))"
+puts $report "Bumps: $::env(IR_BUMPS)"
+puts $report [format "Supply: %.3f V. Limit: %.2f%% on each rail, the levels' %s%% at the virus power times %s" \
+  $supply $limit [join $shares "% + "] $scale]
+puts $report [format "Virus power: %.1f mW (hub cells %.1f mW, %d SRAMs at %.1f mW, %d tiles %.1f mW), %.1f mW scaled" \
+  [expr {$design_power * 1e3}] [expr {$hub_power * 1e3}] $srams $::env(IR_SRAM_MW) [llength $tiles] \
+  [expr {$tiles_power * 1e3}] [expr {$design_power * $scale * 1e3}]]
 puts $report ""
-set header [format "%-10s %14s %8s %16s %8s" instance "VDD drop (mV)" "VDD %" "VSS bounce (mV)" "VSS %"]
+set header [format "%-9s %10s   %-25s   %-25s" "" "" "VDD drop, % of supply" "VSS bounce, % of supply"]
+puts $report $header
+set header [format "%-9s %10s   %7s %7s %9s   %7s %7s %9s" instance "power mW" top tile sum top tile sum]
 puts $report $header
 puts $report [string repeat - [string length $header]]
 set worst_pct 0
-set worst_group ""
+set worst_text ""
 foreach group [concat $tiles hub] {
-  set line [format "%-10s" $group]
-  foreach net {VDD VSS} width {14 16} {
-    if {![info exists worst($net,$group)]} {
+  if {$group eq "hub"} {
+    set power [expr {$hub_power + $srams * $sram_power}]
+  } else {
+    set power [lindex $tile($group,power) 0]
+  }
+  set line [format "%-9s %10.2f" $group [expr {$power * $scale * 1e3}]]
+  foreach net {VDD VSS} {
+    if {![dict exists $top($net) $group]} {
       fail "no $net voltage at $group"
     }
-    set pct [expr {100.0 * $worst($net,$group) / $supply}]
-    append line [format " %*.2f %8.3f" $width [expr {$worst($net,$group) * 1e3}] $pct]
-    if {$pct > $worst_pct} {
-      set worst_pct $pct
-      set worst_group "$group $net at $where($net,$group)"
+    lassign [dict get $top($net) $group] top_drop top_where
+    set top_pct [expr {100.0 * $top_drop * $scale / $supply}]
+    if {$group eq "hub"} {
+      set tile_pct 0.0
+      set tile_text "-"
+      set where "$top_where"
+    } else {
+      lassign $tile($group,$net) tile_drop
+      set tile_pct [expr {100.0 * $tile_drop * $scale / $supply}]
+      set tile_text [format "%.3f" $tile_pct]
+      set where "pins at [lrange $top_where 2 end], inside at [lrange $tile($group,$net) 1 end] in the tile"
+    }
+    set sum_pct [expr {$top_pct + $tile_pct}]
+    append line [format "   %7.3f %7s %8.3f%s" $top_pct $tile_text $sum_pct [expr {$sum_pct > $limit ? "!" : " "}]]
+    if {$sum_pct > $worst_pct} {
+      set worst_pct $sum_pct
+      set worst_text [format "%s %s, %.2f mV (%s)" $group $net [expr {$sum_pct * $supply * 10}] $where]
     }
   }
   puts $report $line
 }
 puts $report ""
-puts $report [format "Worst: %.3f%% (%s)" $worst_pct $worst_group]
+puts $report [format "Worst: %.3f%%, %s" $worst_pct $worst_text]
 close $report
 puts [exec cat $::env(IR_REPORT)]
 
 if {$worst_pct > $limit} {
   fail [format "worst static drop %.3f%% exceeds the limit of %.2f%%" $worst_pct $limit]
 }
-puts [format "IR MAP PASS: worst static drop %.3f%% within %.2f%%" $worst_pct $limit]
+puts [format "IR MAP PASS: worst static drop %.3f%% within %.2f%% on each rail" $worst_pct $limit]
