@@ -52,6 +52,7 @@ signoff-checks:
 	$(call signoff_step,measure_bad,$(MAKE) --no-print-directory measure-bad,$(FAILED))
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing,$(FAILED))
 	$(call signoff_step,flat_timing_bad,$(MAKE) --no-print-directory flat-timing-bad,$(FAILED))
+	$(call signoff_step,virus_activity,$(MAKE) --no-print-directory virus-activity,$(FAILED))
 	$(call signoff_step,ir_map,$(MAKE) --no-print-directory ir-map,$(FAILED))
 	$(call signoff_step,ir_map_bad,$(MAKE) --no-print-directory ir-map-bad,$(FAILED))
 	@test ! -s $(FAILED)

@@ -58,6 +58,8 @@ halo around the tiles, run top-09), so `make` here builds a top that no run has 
 | Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | tile-09, top-08 |
 | Power | at the workload | tile 9.52 mW (3.50 mW of clock in tile-08); top 118.2 mW | tile-09, top-08 |
 | IR drop | 0.5% tile, 1.9% top | tile 0.33%; top 1.35% VDD, 1.73% VSS (worst at the write-combine SRAMs), per tile instance 1.13 to 1.28% VDD and 1.20 to 1.29% VSS; on the grid before the change 2.87% and 3.76% (top-04) | tile-09, top-08 |
+| Power virus | back-to-back broadcasts while every leaf port returns reads | 399 ns window, per tile 0.585 broadcasts and 0.043 to 0.045 leaf responses per core cycle; 96.1 mW at SS: tiles 7.79 to 7.81 mW each, hub cells 18.7 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity`, `make ir-map` on the databases of top-08 and tile-09 |
+| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 1.85 to 2.01% VDD (u_tile4: 1.53% at its pins, 0.48% inside) and 1.80 to 1.91% VSS; hub 3.69% VDD and 3.37% VSS, over the limit | `make ir-map` on the databases of top-08 and tile-09 |
 | DRC, LVS, router | clean | tile: 0 router markers, DRC and LVS pass (tile-09); top: 196 router markers after the ECO's route, all at the tiles' edges against the top's grid, 37 of them shorts; 2 LVS shorts; 36 DRC markers; against 2,342 markers, 95 LVS shorts and 151 DRC markers before the ECO (top-07) | tile-09, top-08 |
 | Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.4 ps fast; hold -2.4 ps slow (2 endpoints), -14.2 ps fast (18), the top's own scan hops. shift: setup +817.4 and +908.2 ps, hold +21.4 and +5.2 ps | `make flat-timing` on top-08 and tile-09 |
 
@@ -85,9 +87,13 @@ halo around the tiles, run top-09), so `make` here builds a top that no run has 
 - Top setup holds +7.7 ps at sign-off (run top-08), with an 80 ps margin at the top's repairs. A rewrite of the
   response merge's select was proven equal to the frozen RTL but took the hub to 29,444 cells against its 28,000
   ceiling, and was not kept (run top-05).
-- The own IR map (uniform input activity 0.5, the routed tile's power, an upper bound at about four times the
-  workload's power) reads 6.80% at worst (u_tile4's VDD) and 3.57% on the hub on the finished top (run top-08, as in run top-07), against 16.6% before the grid change (run
-  top-04); sign-off's drop at the workload passes.
+- The own IR map at 1.25 times the virus power (`make ir-map`) holds every tile instance within 3% (worst
+  u_tile4's VDD, 2.01%), but reads 3.69% on the hub's VDD and 3.37% on its VSS. The 23 hub pins over 3% on VDD
+  all sit beside the clock delay buffers of tiles 0 to 3 (BUFx4, 0.22 mW each) in the first sites of the hub
+  column's rows at x = 183 um, and beside tile 5's at x = 245 um. The map ran on the finished databases of runs
+  top-08 and tile-09, whose top is not signed off and has the grid from before run top-09's halo.
+- The virus window of the workload run carries 0.585 broadcasts per core cycle into each tile but only 0.043 to
+  0.045 leaf responses per core cycle per tile, since only 138 reads are outstanding across the run.
 - Tile margins are thin: setup +11.5 ps and hold +0.6 ps at sign-off (run tile-09).
 - Hold repair at the top needs about 6,800 buffers at the tree stage (runs top-05 and top-06), mostly on scan-in
   pins of flops on different clock-gate branches, and the tile about 3,200. Stitching each chain along one
@@ -142,7 +148,8 @@ only, `rumur`.
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
 | `make flat-timing`, `make flat-timing-bad` | flat timing of the top with all eight tiles as logic, at the slow and fast corners in both modes, from the sign-off runs' netlists and SPEFs, and the same on three bad inputs |
-| `make ir-map`, `make ir-map-bad` | the worst static drop per tile instance and for the hub, fed from the bumps, and the same with one bump per rail |
+| `make virus-activity` | the top bench's workload run on the final netlists of both levels, the activity of its virus window in `build/virus/virus.vcd` and the window's rates (about 8 minutes with 4 threads) |
+| `make ir-map`, `make ir-map-bad` | the worst static drop per tile instance and for the hub at 1.25 times the virus power, tile and top added, on each rail against 3% (`IR_INPUT`, `IR_TILE_INPUT`, `IR_ACTIVITY`, `IR_BUMPS` and `IR_SCALE` name the inputs), and the same with one bump per rail, an activity without cell pins and no activity file, each of which must fail |
 | `make xcheck` | the four-state reset simulation of both levels |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
