@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_STEPS := signoff_ran_tile signoff_ran_top xcheck scan measure measure_final measure_bad flat_timing \
-	flat_timing_bad ir_map ir_map_bad
+	flat_timing_bad virus_activity ir_map ir_map_bad
 # More options of the sign-off command, such as --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -12,8 +12,8 @@ SIGNOFF_FLAGS ?=
 #   1. the tile from synthesis to its hand-off views (11 threads), beside the top's synthesis and placement (4),
 #      then measure and measure_bad (2 each) once both levels are placed
 #   2. the top from its clock tree to its hand-off views (15 threads), alone
-#   3. the top's sign-off run (11), beside the tile's (2) and, one at a time, xcheck, scan, measure_final, ir_map and
-#      ir_map_bad (2 each)
+#   3. the top's sign-off run (11), beside the tile's (2) and, one at a time, xcheck, scan, measure_final,
+#      virus_activity, ir_map and ir_map_bad (2 each)
 #   4. flat_timing and flat_timing_bad (2 each), after both sign-off runs
 # The tile's sign-off run and xcheck wait for the top's hand-off views, so that the top's router has every core,
 # and the top's detailed route (near 29 GB) runs alone. The placed tile's views, about a minute, overlap its clock
@@ -82,8 +82,10 @@ signoff-step-measure:
 signoff-step-measure_bad:
 	$(call signoff_step,measure_bad,$(MAKE) --no-print-directory measure-bad)
 
-signoff-step-scan signoff-step-measure_final signoff-step-ir_map signoff-step-ir_map_bad: ran_tile-handoff \
-	ran_top-handoff
+signoff-step-scan signoff-step-measure_final signoff-step-virus_activity: ran_tile-handoff ran_top-handoff
+
+# The IR map reads the virus activity of the final netlists
+signoff-step-ir_map signoff-step-ir_map_bad: signoff-step-virus_activity
 
 signoff-step-scan:
 	$(call signoff_step,scan,THREADS=$(SIGNOFF_CHECK_THREADS) SCAN_TILE_DATABASE=$(BUILD)/ran_tile/final.odb \
@@ -91,6 +93,9 @@ signoff-step-scan:
 
 signoff-step-measure_final:
 	$(call signoff_step,measure_final,$(MAKE) --no-print-directory measure-final)
+
+signoff-step-virus_activity:
+	$(call signoff_step,virus_activity,$(MAKE) --no-print-directory virus-activity)
 
 signoff-step-ir_map:
 	$(call signoff_step,ir_map,$(MAKE) --no-print-directory ir-map)
