@@ -135,9 +135,15 @@ foreach inst [[block] getInsts] {
   set name [$inst getName]
   set pin [get_pins $name/core_clk]
   lassign [[$inst findITerm core_clk] getAvgXY] found x y
+
+  # Step each buffer of the chain further into the hub column
+  # Stacked at the pin, the chains of tiles 0 to 3 took the first sites of the hub's rows and gave the own IR map
+  # its worst drop, 3.69% at 1.25 times the virus power (runs top-08 and tile-09).
+  set inward [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
   for {set count 0} {$count < $::env(TILE_DELAY_BUFFERS)} {incr count} {
     if {[tile_offset $pin $hub_mean $tile_latency] < $::env(TILE_DELAY_STEP) * 1e-12} break
-    insert_buffer -load_pins $pin -buffer_cell $::env(TILE_DELAY_BUFFER) -location [list [microns $x] [microns $y]] \
+    set location [list [expr {[microns $x] + $inward * ($count + 1) * $::env(TILE_DELAY_SPACING)}] [microns $y]]
+    insert_buffer -load_pins $pin -buffer_cell $::env(TILE_DELAY_BUFFER) -location $location \
       -buffer_name ${name}_clock_delay$count -net_name ${name}_clock_delay_net$count
     estimate_parasitics -placement
   }
