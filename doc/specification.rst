@@ -464,9 +464,41 @@ the east stack from south to north, so that the scan chains run through the tile
 back. Tiles in a stack are 9.71 to 9.90 um apart. The hub column is 70 um wide. The five SRAMs are stacked on its
 center line from the south, the three write-combine SRAMs facing west and the tag table and reorder buffer facing
 east, with 27 um left free at the north end for the host interface. The per-tile issue and response registers lie
-at each tile's end. The host port and both clocks enter at the north edge of the hub column. Where the leaf pins
-lie is described in *Albatross-RAN integration notes*. The top routes signals on M1 to M7. M8 and M9 carry only power, from bumps on a
-50 um grid.
+at each tile's end. The host port and both clocks enter at the north edge of the hub column. The top routes signals
+on M1 to M7. M8 and M9 carry only power, from bumps on a 50 um grid.
+
+Every leaf port has its pin on the die edge. Tiles 0, 1, 6 and 7 bring their leaf ports to the north edge and tiles
+2 to 5 to the south edge. A tile edge that lies on the die edge (the north edge of tiles 0 and 7, the south edge of
+tiles 3 and 4) has its pins on M5, in line with the tile's own pins. Every other leaf wire rises to M7 in its
+channel and runs straight over the tiles to a pin on M7 within 2.6 um of the x position of its tile pin. Only M7
+can carry them, because the tiles own M1 to M6. The pins of each channel that lie nearest to the stack's outer end
+run along the channel on M2, M4 and M6 instead, to pins on the west edge (west stack) or east edge (east stack).
+The leaf ports have no buffer at the top. The pin plan is one script (``flow/scripts/top_pins.tcl``), and
+*Albatross-RAN integration notes* lists the pins by edge.
+
+The M7 tracks over the outer tiles set the plan. Three leaf edges of 788 pins each cross an outer tile (its own
+inner edge and both edges of the next tile). The budget of one tile column (180.9 um) is:
+
+.. table:: M7 budget over an outer tile
+
+   ===================================================== ========= ==============================================
+   Item                                                  Tracks    Note
+   ===================================================== ========= ==============================================
+   M7 tracks at 64 nm pitch                              2,827
+   free beside M7 straps every 5.4 um                    2,075     VDD and VSS straps of 0.544 um, with spacing
+   free beside every second strap pair                   2,445     the top's grid over the outer tiles
+   channel pins at the stack's outer end                 160       per tile edge, 60% of the channel's free M2,
+                                                                   M4 and M6 tracks there, split between its
+                                                                   two edges
+   leaf wires over the outer tile                        1,884     3 x (788 - 160), 77% of the free tracks
+   ===================================================== ========= ==============================================
+
+The leaf pins of each tile edge are 197 to a leaf and lie on a quarter of the edge, so the three edges put up to 13
+wires per um over an outer tile against 13.5 free tracks per um. The pin plan fills each global routing cell
+(0.57 um) up to its free tracks before it moves a pin to the next one. With the straps every 5.4 um, 11.5 tracks
+per um are free, and the plan moved pins up to 168 um from their tiles. The straps over the inner tiles and the
+hub column stay every 5.4 um. The global router blocks the layer above a hardened block's top obstruction when that
+is the top routing layer, so the routing stages route the tiles as cells (M1 to M6 blocked).
 
 Power and IR drop
 -----------------

@@ -151,21 +151,45 @@ foreach domain $::env(SCAN_DOMAINS) {
   # Group the flops by the net on their clock pin, one net per clock-gate branch
   set branches {}
   foreach flop $flops {
-    set position [tour_position $flop]
-    dict lappend branches [[[$flop findITerm $::env(SCAN_CLOCK_PIN)] getNet] getName] [list $position $flop]
+    dict lappend branches [[[$flop findITerm $::env(SCAN_CLOCK_PIN)] getNet] getName] $flop
   }
   set keyed {}
   dict for {branch members} $branches {
     set sum 0.0
     foreach member $members {
-      set sum [expr {$sum + [lindex $member 0]}]
+      set sum [expr {$sum + [tour_position $member]}]
     }
-    lappend keyed [list [expr {$sum / [llength $members]}] [lsort -real -index 0 $members]]
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
   }
+
+  # Visit the branches along the U, and the flops of each from the nearest one onwards
+  # Sorted along the U alone, a branch's flops zig-zagged across its half of the block: the scan wires grew from
+  # 7,200 to 29,500 um in the tile and from 49,500 to 66,500 um in the hub. A snake of strips over each branch gave
+  # 18,500 um in the tile, this walk 16,300 um, since many branches spread along the whole block.
   set sequence {}
+  set here [list $port_x $port_y]
   foreach branch [lsort -real -index 0 $keyed] {
+    set left {}
     foreach member [lindex $branch 1] {
-      lappend sequence [lindex $member 1]
+      lappend left [list [center $member x] [center $member y] $member]
+    }
+    while {[llength $left]} {
+      lassign $here x y
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set member [lindex $left $best]
+      lappend sequence [lindex $member 2]
+      set here [lrange $member 0 1]
+      set left [lreplace $left $best $best]
     }
   }
   puts "Domain $clock: [llength $sequence] flops on [dict size $branches] clock-gate branches, U from the $side side"
