@@ -37,16 +37,24 @@ set_output_delay {*}$outside -min 0 $hub_outputs
 set_input_delay {*}$outside -max 450 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
+# Leaf inputs arrive later in the flow
+# At the top each leaf input crosses up to 86 um of M7 from its pin on the die edge to the tile, inside the same
+# 400 ps budget, so the flow closes the tile's leaf inputs LEAF_INPUT_MARGIN earlier. Sign-off reads the budget.
+set leaf_input_delay 400
+if {[info exists ::env(LEAF_INPUT_MARGIN)]} {
+  set leaf_input_delay [expr {400 + $::env(LEAF_INPUT_MARGIN)}]
+}
+
 # Leaf request ports
 set leaf_outputs [get_ports {leaf_req_valid[*] leaf_req_data[*]}]
 set_output_delay {*}$outside -max 400 $leaf_outputs
 set_output_delay {*}$outside -min 0 $leaf_outputs
-set_input_delay {*}$outside -max 400 [get_ports {leaf_req_credit[*]}]
+set_input_delay {*}$outside -max $leaf_input_delay [get_ports {leaf_req_credit[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {leaf_req_credit[*]}]
 
 # Leaf response ports
 set leaf_inputs [get_ports {leaf_rsp_valid[*] leaf_rsp_data[*]}]
-set_input_delay {*}$outside -max 400 $leaf_inputs
+set_input_delay {*}$outside -max $leaf_input_delay $leaf_inputs
 set_input_delay {*}$outside -min 0 $leaf_inputs
 
 # Scan ports

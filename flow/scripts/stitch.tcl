@@ -96,13 +96,14 @@ foreach inst [[block] getInsts] {
   dict lappend domains $root $inst
 }
 
-# Position of a cell along the chains' U
+# Position of a point along the chains' U
 # The U leaves the port side on one half of the flops' box, runs to the far side and comes back on the other
-# half, so that the first and last chains start and end near their ports.
-proc tour_position {inst} {
+# half, so that the first and last chains start and end near their ports. A branch is placed on the U by its
+# centroid: by the mean of its flops' positions, a branch with flops on both halves fell near the U's far end.
+proc tour_position {x y} {
   global tour
-  set along [center $inst [dict get $tour along]]
-  set across [center $inst [dict get $tour across]]
+  set along [expr {[dict get $tour along] eq "x" ? $x : $y}]
+  set across [expr {[dict get $tour along] eq "x" ? $y : $x}]
   set distance [expr {abs($along - [dict get $tour port])}]
   if {$across >= [dict get $tour middle]} {
     return $distance
@@ -155,11 +156,14 @@ foreach domain $::env(SCAN_DOMAINS) {
   }
   set keyed {}
   dict for {branch members} $branches {
-    set sum 0.0
+    set x_sum 0.0
+    set y_sum 0.0
     foreach member $members {
-      set sum [expr {$sum + [tour_position $member]}]
+      set x_sum [expr {$x_sum + [center $member x]}]
+      set y_sum [expr {$y_sum + [center $member y]}]
     }
-    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    set size [llength $members]
+    lappend keyed [list [tour_position [expr {$x_sum / $size}] [expr {$y_sum / $size}]] $members]
   }
 
   # Visit the branches along the U, and the flops of each from the nearest one onwards
@@ -207,7 +211,14 @@ foreach domain $::env(SCAN_DOMAINS) {
       }
     }
 
-    set previous [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
+    # Drive the chain from a port buffer of its own
+    set in_port [[block] findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+    set buffer [odb::dbInst_create [block] $port_buffer "scan_in_buffer$chain"]
+    [$buffer findITerm $buffer_input] connect [port_net [$in_port getName]]
+    set previous [odb::dbNet_create [block] "scan_input$chain"]
+    [$buffer findITerm $buffer_output] connect $previous
+    $buffer setLocation [[$in_port getBBox] xMin] [[$in_port getBBox] yMin]
+    $buffer setPlacementStatus PLACED
     foreach flop $order {
       [$flop findITerm $::env(SCAN_INPUT_PIN)] connect $previous
       set previous [output_net $flop]
@@ -234,12 +245,15 @@ if {[dict size $domains]} {
   error "scan flops in domains without chains: [dict keys $domains]"
 }
 
-# Buffer the scan inputs, which had no load before
-# The new port buffers stand at their pins, so move them into the core for legalization.
-buffer_ports -inputs
+# Move the scan port buffers from their pins into the core for legalization
+# Only these are buffered here. buffer_ports would also buffer the top's leaf inputs, which the pin plan leaves
+# unbuffered on their M7 tracks.
 global_connect
 set core [[block] getCoreArea]
 foreach inst [[block] getInsts] {
+  if {![string match scan_*_buffer* [$inst getName]]} {
+    continue
+  }
   lassign [$inst getLocation] x y
   set master [$inst getMaster]
   set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
