@@ -13,18 +13,47 @@ to south and are mirrored (MY), so that their hub ports face the hub. Tiles 4 to
 to north. Tiles in a stack are between 9.71 and 9.90 um apart. The host port, both clocks, both resets and the scan
 ports are at the north edge of the hub column.
 
-Every top-level leaf pin lies at the x position of its tile's own leaf pin. Where the tile edge is the die edge
-(the north edge of tiles 0 and 7, the south edge of tiles 3 and 4), the pin is on M5 on the die edge. Where the tile
-edge faces another tile across a channel, the pin is on M7 inside the channel, 2.5 um from the tile edge, on the
-nearest M7 track that the power straps leave free. 3,152 pins lie on the die edge and 9,456 in the channels. Each
-leaf port has its buffer in the channel beside the pin.
+Every leaf port has its pins on the die edge, on the edge nearest to its tile's half of the stack. The leaf wires
+cross the tiles on M7, which ``ran_top`` owns over the whole die, so you reach every leaf pin from outside the block.
 
-The pins were put inside the channels because the leaf buses cannot all reach the die edge. Along a channel 1,576
-signals meet about 640 horizontal tracks, and on M7 over a stack 2,364 signals cross each outer edge against 2,656
-tracks before power straps. This leaves the packet-pipeline wiring to land on pins inside ``ran_top``, and that
-wiring must cross the same tiles and channels. The problem is open. The rule that the design will follow is to
-route these ports to the die edge within ``ran_top``, using M7 and the channels together. It is not built yet, and
-the pin plan will change when it is. The pin plan is one script, so only its channel branch changes.
+* A tile edge that lies on the die edge (the north edge of tiles 0 and 7, the south edge of tiles 3 and 4) has its
+  four leaves on M5, each pin at the x position of the tile's own pin.
+* The other leaves of tiles 0, 1, 6 and 7 have M7 pins on the north edge, and those of tiles 2 to 5 on the south
+  edge. Each pin lies within 2.6 um of the x position of its tile pin, so the leaves of the three tile edges that
+  cross one outer tile are interleaved on that edge.
+* In each channel, the leaf of each tile edge that lies nearest to the stack's outer end leaves along the channel
+  instead, to pins on M2, M4 and M6 on the west edge (west stack) or the east edge (east stack), in line with the
+  channel. These are 12 whole leaves, 2,364 pins.
+
+.. table:: Leaf pins by tile and edge (pins stage of run top-10)
+
+   ====== ====== ========== =============================== ==============================
+   Tile   Edge   Layers     Span (um, along the edge)       Leaves
+   ====== ====== ========== =============================== ==============================
+   0      north  M5         0.6 to 180.3                    0, 1, 4, 5
+   0      north  M7         46.4 to 180.8                   2, 3, 6
+   0      west   M2, M4, M6 138.7 to 142.0                  7
+   1      north  M7         46.0 to 180.3                   8, 9, 10, 11, 12, 14
+   1      west   M2, M4, M6 92.7 to 136.2                   13, 15
+   2      south  M7         46.0 to 180.3                   16, 17, 18, 19, 20, 22
+   2      west   M2, M4, M6 46.8 to 90.1                    21, 23
+   3      south  M5         0.6 to 180.3                    26, 27, 30, 31
+   3      south  M7         46.4 to 180.8                   24, 25, 28
+   3      west   M2, M4, M6 40.9 to 44.2                    29
+   4      south  M5         251.7 to 431.3                  34, 35, 38, 39
+   4      south  M7         251.7 to 386.1                  32, 33, 36
+   4      east   M2, M4, M6 40.9 to 44.2                    37
+   5      south  M7         251.6 to 386.5                  40, 41, 42, 43, 44, 46
+   5      east   M2, M4, M6 46.8 to 90.1                    45, 47
+   6      north  M7         251.7 to 386.3                  48, 49, 50, 51, 52, 54
+   6      east   M2, M4, M6 92.7 to 136.2                   53, 55
+   7      north  M5         251.7 to 431.3                  56, 57, 60, 61
+   7      north  M7         251.6 to 386.5                  58, 59, 62
+   7      east   M2, M4, M6 138.7 to 142.0                  63
+   ====== ====== ========== =============================== ==============================
+
+Leaf *n* is leaf *n* mod 8 of tile *n* / 8. The exact pin of every bit is in the hand-off DEF and the top's
+database, written by the pin plan script ``flow/scripts/top_pins.tcl``.
 
 Clocks and resets
 -----------------
@@ -39,8 +68,10 @@ Port timing
 -----------
 
 The specification's port budgets are 625 ps on the host port and 400 ps on the leaf ports, input and output, counted
-from the mean clock arrival at the port registers. Every port has a buffer. The constraints assume a BUFx4 driver
-and a 5 fF load on each port.
+from the mean clock arrival at the port registers. The host port and scan ports have a buffer at their pins. The
+leaf ports have none: each leaf wire runs from the die edge to its tile pin, up to 86 um of M7, which at the slow
+corner takes up to about 50 ps of the leaf inputs' budget. The tile is closed with its leaf inputs 50 ps early for
+that reason. The constraints assume a BUFx4 driver and a 5 fF load on each port.
 
 Hand-off views
 --------------
@@ -83,6 +114,7 @@ Power
 Power enters from bumps on a 50 um grid over the die, VDD and VSS alternating in both directions, on M9. The bump
 feed points used for the drop analysis are in the top's sign-off configuration and follow the power grid script.
 M8 and M9 carry only power, and the top routes signals on M1 to M7. The top's grid has VDD and VSS straps on M7
-every 5.4 um over the whole die, which join the tiles' M6 straps, and an M8 and M9 mesh of 1.6 um straps every
-5 um, laid so that three straps of a bump's own net run under each 16 um bump pad. A package or chip grid above
-M9 lands on those straps.
+every 5.4 um, every second pair of them left out over the outer tiles and their inner channels, where the leaf
+wires need the tracks. The M7 straps join the tiles' M6 straps. An M8 and M9 mesh of 1.6 um straps every 5 um is
+laid so that three straps of a bump's own net run under each 16 um bump pad. A package or chip grid above M9 lands
+on those straps.

@@ -345,6 +345,13 @@ same-numbered chain of tiles 0 to 7 in series, chains 8 to 11 through the hub's 
 its host domain. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. ``scan_en`` also enables every clock
 gate, and every clock gate enable is forced on during reset so that reset reaches gated registers.
 
+The chains are stitched after global placement, one clock-gate branch at a time. A domain's branches are taken in
+the order of their mean position along a U that leaves the chains' ports and comes back to them, the flops of each
+branch in a walk from the flop nearest to the previous one, and the sequence is cut into chains of equal length. A
+shift hop then crosses from one branch to another only where a branch ends, about 60 times in a tile and 70 times
+in the hub, so the clock skew between branches meets few scan paths. In exchange the scan wires are longer than
+with chains in placement bands (16,300 against 7,200 um in the tile).
+
 Units
 -----
 
@@ -455,8 +462,9 @@ fills the west fifth of the strip, mid router A is centred at about a third of t
 mid router B at three quarters, with the transport stages between them. Leaves 0 and 1 are on the north edge and 2
 and 3 on the south edge of the west half, and leaves 4 to 7 lie the same way on the east half. Each leaf's 197 pins
 are spread over its eighth of the edge on M5, request data first, then its three control pins, then response data.
-The tile routes signals on M1 to M6, and its power pins are its M6 straps. The 8 scan chains lie in horizontal
-bands and each starts and ends at the hub edge.
+The tile routes signals on M1 to M6, and its power pins are its M6 straps. The scan ports are at the hub edge. The
+8 scan chains follow the clock-gate branches (see Test), so chain 0 starts and chain 7 ends near the hub edge and the
+others start and end along the strip.
 
 The top has two stacks of four tiles with the hub column between them, 431.9 x 182.8 um in all. Tiles 0 to 3 form
 the west stack from north to south and are mirrored (MY), so that every hub port faces the hub. Tiles 4 to 7 form
@@ -471,9 +479,11 @@ Every leaf port has its pin on the die edge. Tiles 0, 1, 6 and 7 bring their lea
 2 to 5 to the south edge. A tile edge that lies on the die edge (the north edge of tiles 0 and 7, the south edge of
 tiles 3 and 4) has its pins on M5, in line with the tile's own pins. Every other leaf wire rises to M7 in its
 channel and runs straight over the tiles to a pin on M7 within 2.6 um of the x position of its tile pin. Only M7
-can carry them, because the tiles own M1 to M6. The pins of each channel that lie nearest to the stack's outer end
-run along the channel on M2, M4 and M6 instead, to pins on the west edge (west stack) or east edge (east stack).
-The leaf ports have no buffer at the top. The pin plan is one script (``flow/scripts/top_pins.tcl``), and
+can carry them, because the tiles own M1 to M6. In each channel, the leaf of each tile edge that lies nearest to the
+stack's outer end runs along the channel on M2, M4 and M6 instead, to pins on the west edge (west stack) or east
+edge (east stack). The leaf ports have no buffer at the top. A leaf wire is up to 86 um long and takes up to about
+50 ps at the slow corner out of the leaf inputs' 400 ps, so the tile flow closes the tile's leaf inputs 50 ps
+early (``LEAF_INPUT_MARGIN``), while sign-off holds both levels to the specification's 400 ps. The pin plan is one script (``flow/scripts/top_pins.tcl``), and
 *Albatross-RAN integration notes* lists the pins by edge.
 
 The M7 tracks over the outer tiles set the plan. Three leaf edges of 788 pins each cross an outer tile (its own
@@ -487,14 +497,13 @@ inner edge and both edges of the next tile). The budget of one tile column (180.
    M7 tracks at 64 nm pitch                              2,827
    free beside M7 straps every 5.4 um                    2,075     VDD and VSS straps of 0.544 um, with spacing
    free beside every second strap pair                   2,445     the top's grid over the outer tiles
-   channel pins at the stack's outer end                 160       per tile edge, 60% of the channel's free M2,
-                                                                   M4 and M6 tracks there, split between its
-                                                                   two edges
-   leaf wires over the outer tile                        1,884     3 x (788 - 160), 77% of the free tracks
+   channel pins at the stack's outer end                 197       one leaf per tile edge, 394 of a channel's
+                                                                   535 free M2, M4 and M6 tracks there
+   leaf wires over the outer tile                        1,773     3 x (788 - 197), 73% of the free tracks
    ===================================================== ========= ==============================================
 
-The leaf pins of each tile edge are 197 to a leaf and lie on a quarter of the edge, so the three edges put up to 13
-wires per um over an outer tile against 13.5 free tracks per um. The pin plan fills each global routing cell
+The leaf pins of each tile edge are 197 to a leaf and lie on a quarter of the edge, so where three edges overlap
+they put 13 wires per um over an outer tile against 13.5 free tracks per um. The pin plan fills each global routing cell
 (0.57 um) up to its free tracks before it moves a pin to the next one. With the straps every 5.4 um, 11.5 tracks
 per um are free, and the plan moved pins up to 168 um from their tiles. The straps over the inner tiles and the
 hub column stay every 5.4 um. The global router blocks the layer above a hardened block's top obstruction when that

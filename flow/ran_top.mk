@@ -38,7 +38,7 @@ $(TOP_TARGETS): export PIN_LENGTH = 0.192
 $(TOP_TARGETS): export GRID_M7_TILE_STEP = 2
 # Leaf pins: the channels' horizontal tracks at the stack edges, the rest on M7 over the tiles
 $(TOP_TARGETS): export LEAF_ESCAPE_LAYERS = M2 M4 M6
-$(TOP_TARGETS): export LEAF_ESCAPE_SHARE = 0.6
+$(TOP_TARGETS): export LEAF_ESCAPE_LEAVES = 1
 # The global router's cells are 0.57 um wide; each keeps one free M7 track spare
 $(TOP_TARGETS): export LEAF_GCELL = 0.57
 $(TOP_TARGETS): export LEAF_GCELL_SPARE = 1

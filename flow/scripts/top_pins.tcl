@@ -175,6 +175,16 @@ proc tile_pin {net} {
   return ""
 }
 
+# Leaf of a leaf port bit, from its name
+proc leaf_number {port} {
+  regexp {^(leaf_[a-z_]+)\[([0-9]+)\]$} $port -> bus bit
+  switch $bus {
+    leaf_req_data { return [expr {$bit / 118}] }
+    leaf_rsp_data { return [expr {$bit / 76}] }
+    default { return $bit }
+  }
+}
+
 # Leaf pins by tile edge
 set die_middle [expr {($die_top + $die_bottom) / 2}]
 set edges {}
@@ -198,7 +208,7 @@ foreach bterm [[block] getBTerms] {
     error "[$tile getName]/[[$target getMTerm] getName] is on neither long edge"
   }
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  dict lappend edges "[$tile getName] $side" [list $port $x]
+  dict lappend edges "[$tile getName] $side" [list $port $x [leaf_number $port]]
 }
 
 # Tiles between a tile edge and a die edge
@@ -257,7 +267,7 @@ proc channel_of {tile_box side} {
 # gets M5 pins in line with its tile pins. The other leaf wires run straight over the tiles on M7, each to the
 # free M7 track nearest to its tile pin, so that the M7 tracks over an outer tile carry three leaf edges. The
 # pins of each channel nearest to the stack's outer edge run along the channel instead, to pins on that edge on
-# LEAF_ESCAPE_LAYERS. They take LEAF_ESCAPE_SHARE of the channel's free tracks there, half for each side, which
+# LEAF_ESCAPE_LAYERS. LEAF_ESCAPE_LEAVES whole leaves of each channel side go that way, which
 # keeps the M7 load over the outer tiles within the budget of the specification's floorplan section.
 set die_edge_count 0
 set over_count 0
@@ -310,13 +320,32 @@ set crossing {}
 dict for {key groups} $channels {
   lassign $key low high stack_edge
   set tracks_here [escape_tracks $low $high $stack_edge]
-  set quota [expr {int([llength $tracks_here] * $::env(LEAF_ESCAPE_SHARE) / 2)}]
   set bottom 0
   set top [expr {[llength $tracks_here] - 1}]
   foreach group $groups {
     lassign $group side die_side pins
 
-    foreach pin [lrange $pins 0 [expr {$quota - 1}]] {
+    # Take whole leaves, those nearest to the outer edge
+    set leaf_order {}
+    foreach pin $pins {
+      if {[lindex $pin 2] ni $leaf_order} {
+        lappend leaf_order [lindex $pin 2]
+      }
+    }
+    set escaping [lrange $leaf_order 0 [expr {$::env(LEAF_ESCAPE_LEAVES) - 1}]]
+    set leaving {}
+    set staying {}
+    foreach pin $pins {
+      if {[lindex $pin 2] in $escaping} {
+        lappend leaving $pin
+      } else {
+        lappend staying $pin
+      }
+    }
+    foreach pin $leaving {
+      if {$bottom > $top} {
+        error "the channel from [microns $low] to [microns $high] um has too few tracks for its escaping leaf pins"
+      }
       if {$side eq "north"} {
         lassign [lindex $tracks_here $bottom] y layer_name
         incr bottom
@@ -335,7 +364,7 @@ dict for {key groups} $channels {
       set span [list 0 [microns $high]]
     }
     lappend crossing [list [expr {[lindex $span 1] - [lindex $span 0]}] $span $die_side $stack_edge \
-      [lrange $pins $quota end]]
+      $staying]
   }
 }
 
