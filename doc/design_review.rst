@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through
-it. A second reading of the plan added cases 16 to 20. Each row gives the failing case, its severity, the fix that
+it. A second reading of the plan added cases 16 to 20. Cases 23 to 27 come from reading two later changes, the
+scan order and the leaf pin plan, against the requirements, with their trial runs. Each row gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Run names are those of the testbench runs
 (``tile:`` for the tile bench, ``top:`` for the top bench), the protocol models (*Protocol models*) or the
 project's own scripts and flow runs.
@@ -86,8 +87,8 @@ project's own scripts and flow runs.
    * - 11
      - 48 of the 64 leaf ports face another tile across a 10 um channel and cannot reach the die edge.
      - serious, integration
-     - Open. See case 21.
-     - top placement and routing with the leaf pins; channel-width script
+     - Fixed as case 21 says: the leaf wires cross the tiles on M7.
+     - the top's floorplan check (``pins/leaf``, in CI); runs top-10 and top-11; channel-width script
    * - 12
      - An early response with error status reaches the host with good status.
      - minor
@@ -143,10 +144,11 @@ project's own scripts and flow runs.
    * - 21
      - The leaf ports between tiles end inside the channels, so the packet-pipeline wiring fails at chip integration.
      - serious, integration
-     - Open. The rule is to route these ports to the die edge within ``ran_top`` over M7 and the channels.
-     - top routing; the first pass (runs top-03 and top-04) keeps the pins in the channels, and routing them to the
-       die edge is not built yet. In run top-04 these M7 pins lay within spacing of the M7 power straps (498
-       router markers); the pin plan now keeps them clear, and run top-07 has no marker on M7
+     - Every leaf port has its pins on the die edge. The wires cross the tiles on M7 to the north and south edges,
+       and one leaf of each channel side leaves along its channel to the stack's outer edge. Every second M7 strap
+       pair is left out over the outer tiles, which frees the tracks (see the specification's Floorplan section).
+     - the top's floorplan check (``pins/leaf``, in CI); runs top-10 (three pin plans, the first two failed) and
+       top-11 (the plan to global route)
    * - 22
      - The power virus interleaved broadcasts and responses, so both ran at half rate and IR sign-off could pass on
        too little current.
@@ -154,3 +156,43 @@ project's own scripts and flow runs.
      - The virus fills every response entry, holds the leaf answers and releases them during consecutive broadcasts.
        Power is taken only over the overlapping cycles.
      - ``tile: workload``; ``top: workload``
+   * - 23
+     - Scan chains in placement bands cross clock-gate branches on most hops (3,831 of 5,773 in the tile, 5,369 of
+       8,115 in the hub), so each such hop sees the skew between branches: 2,578 hold buffers at the tile's tree
+       and about 6,800 at the top's (runs tile-09 and top-06).
+     - moderate, area and power
+     - Chains are stitched one clock-gate branch at a time (specification, Test): 60 hops between branches in the
+       tile and 73 in the hub, 459 hold buffers at the tile's tree.
+     - runs tile-10 and tile-11; ``make scan``; the floorplan checks' chain items
+   * - 24
+     - Reading the change of case 23, a branch with flip-flops on both halves of the chains' U was placed by the
+       mean of their positions near the U's far end, and a branch's flip-flops sorted along the U zig-zagged across
+       it: 30,501 um of scan wire in the tile against 7,373 um, a longest hop of 100.5 um, and chains that no
+       longer start and end at the hub edge as the specification said.
+     - moderate
+     - Branches are ordered by their centroids and each is walked from the flip-flop nearest to the last one
+       (16,000 um in the tile, 25,500 um in the hub against 49,500 um before). The specification states where the
+       chains start and end.
+     - run tile-11; stitch stage's report of hops between branches
+   * - 25
+     - Reading the leaf pin plan of case 21, an inner tile's leaf inputs miss the 400 ps budget at the slow corner:
+       ``leaf_rsp_valid[14]`` into tile 1 at -31.6 ps, because the 86 um wire from the die edge falls inside the
+       same budget at both levels (11 endpoints, all ``leaf_rsp_valid`` of tiles 1, 2, 5 and 6).
+     - serious
+     - The tile's flow closes its leaf inputs 50 ps early (``LEAF_INPUT_MARGIN``), while sign-off holds both
+       levels to 400 ps. The split is in the specification's Floorplan section.
+     - run tile-11 (tile sign-off at 400 ps); the top's timing with that tile, open until the top is routed
+   * - 26
+     - Reading the leaf pin plan, the stitch stage buffered every unbuffered input, so 4,992 leaf inputs got a
+       buffer at the die edge, whose wires left their M7 tracks and overflowed M7 over the outer tiles (1,779 of
+       the 1,793 nets there before congestion iterations). Twelve leaf ports were split between two die edges.
+     - serious
+     - The stitch stage buffers only the scan inputs. Whole leaves leave along the channels.
+     - run top-11
+   * - 27
+     - Reading the leaf pin plan, the grid left every second M7 strap pair out over the outer tiles, and the IR drop
+       was not run on it. The own map at a uniform input activity of 0.5 rose from 6.80% to 9.80% (u_tile4's VSS).
+     - serious, open
+     - Open. The drop at 1.25 times the virus power must be run on the routed top with the new grid.
+     - own IR map on run top-10's placed top; listed in ``signoff/pending``
+
