@@ -60,7 +60,9 @@ $(TOP_ROUTE_TARGETS): private export ECO_HOLD_BUFFER_PERCENT = 5
 # Margins of both ECOs: slew in percent of the limit, setup and hold in ps
 $(TOP_ROUTE_TARGETS): private export ECO_SLEW_MARGIN = 10
 $(TOP_ROUTE_TARGETS): private export ECO_SETUP_MARGIN = 10
-$(TOP_ROUTE_TARGETS): private export ECO_HOLD_MARGIN = 5
+# Run top-08's ECO reached +3.8 ps of hold at the fast corner by its own timing, in which the new buffers' nets had
+# no wires, and sign-off read -14.2 ps on the routed result, so the hold margin covers that 18 ps.
+$(TOP_ROUTE_TARGETS): private export ECO_HOLD_MARGIN = 20
 # The timing ECO's own empty setup margin and last router iteration come after the settings above, which they
 # replace for its stage.
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_SETUP_MARGIN =

@@ -220,3 +220,36 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 48,937
      - 6,809.9 (the top's own cells)
      - :doc:`top_09_grid_halo`
+   * - tile-10
+     - ran_tile, chains by clock-gate branch
+     - detailed route, threshold-voltage ECO, full sign-off (all checks pass but ``record``)
+     - +10.8
+     - 0
+     - +5.7 (fast)
+     - 0
+     - 0 router
+     - 25,128
+     - 4,116.3
+     - :doc:`tile_10_branch_chains`
+   * - top-10
+     - ran_top, leaf pins on the die edge
+     - three pin plans, to the pins stage or into global route
+     - n/a
+     - n/a
+     - n/a
+     - 17,345 before iterations (trial 3)
+     - n/a
+     - 35,493 (trial 3, after the tree)
+     - n/a
+     - :doc:`top_10_leaf_pins`
+   * - top-11
+     - ran_top, leaf pins on the die edge
+     - global route (from run top-06's synthesis, run tile-09's views, 4 threads)
+     - -36.5 (after the tree)
+     - n/a
+     - -4.7 (fast, after the tree)
+     - 22,441 before iterations
+     - n/a
+     - 32,030 (after the tree)
+     - n/a
+     - :doc:`top_10_leaf_pins`

@@ -369,12 +369,12 @@ dict for {key groups} $channels {
 }
 
 # Wires over the tiles, those from the channels farthest from their die edge first
-# Their tracks must be free over more tiles, and the gcell limit counts the tracks at the die edge, where the
-# straps are thinnest.
+# Their tracks must be free over more tiles, and the gcell limit counts the tracks over the outer tile, 5 to 10 um
+# inside the die edge, where the straps are thinnest.
 foreach group [lsort -real -decreasing -index 0 $crossing] {
   lassign $group distance span die_side stack_edge pins
   set over_tracks [column_tracks [free_tracks M7 {*}$span] $stack_edge]
-  set edge_span [expr {$die_side eq "north" ? [list [expr {$die_height - $length}] $die_height] : [list 0 $length]}]
+  set edge_span [expr {$die_side eq "north" ? [list [expr {$die_height - 10}] [expr {$die_height - 5}]] : [list 5 10]}]
   set edge_tracks [column_tracks [free_tracks M7 {*}$edge_span] $stack_edge]
   foreach pin [lsort -integer -index 1 $pins] {
     lassign $pin port x
