@@ -31,6 +31,9 @@ $(ROUTE_TARGETS): export LEAF_INPUT_MARGIN = 50
 # the global route's setup slack from +3.5 to -8.0 ps after repair, so hold is topped up by the ECO below.
 $(ROUTE_TARGETS): export HOLD_MARGIN = 5
 $(ROUTE_TARGETS): export HOLD_BUFFER_PERCENT = 30
+# The global route's repair aims at 10 ps: at 5 ps run tile-11 kept +3.0 ps there and read -0.9 ps at the fast
+# corner once routed, on a leaf input that threshold-voltage swaps could not mend.
+$(ROUTE_BUILD)/global_route.odb $(ROUTE_BUILD)/global_route.signature: export HOLD_MARGIN = 10
 
 # Routing
 $(ROUTE_TARGETS): export MIN_ROUTING_LAYER = M2
