@@ -22,9 +22,9 @@ set target(unit_spans) {
   u_mid_b 0.6 0.9
 }
 
-# Leaf registers within 60 um of their pins, inside what the leaf port budget leaves
+# Leaf registers within 75 um of their pins, as the specification's floorplan section restates the reach
 set target(port_register_um) {
-  leaf_* 60
+  leaf_* 75
 }
 
 # Scan
