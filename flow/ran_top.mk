@@ -63,6 +63,7 @@ $(TOP_TARGETS): export MAX_FANOUT = 24
 # clock 64 ps early; a 20 ps margin at placement left it at -40.7 ps in sign-off. With 80 ps, the placed top
 # kept +36.9 ps after legalization and +8.9 ps after the tree (run top-05).
 $(TOP_TARGETS): export SETUP_MARGIN = 80
+$(TOP_TARGETS): export REPAIR_SLEW_MARGIN = 0
 $(TOP_TARGETS): export MIN_ROUTING_LAYER = M2
 $(TOP_TARGETS): export MAX_ROUTING_LAYER = M7
 $(TOP_TARGETS): export SLVT_LIMIT = 0.28
