@@ -253,3 +253,14 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 32,030 (after the tree)
      - n/a
      - :doc:`top_10_leaf_pins`
+   * - tile-11
+     - ran_tile, leaf inputs closed 50 ps early, chains walked by branch
+     - detailed route, threshold-voltage ECO, full sign-off (FAIL: hold -1.0 ps on one endpoint, 3 slew pins)
+     - +14.7
+     - 0
+     - -1.0 (fast)
+     - 0
+     - 0 router
+     - n/a
+     - 4,113.8
+     - :doc:`tile_11_leaf_margin`
