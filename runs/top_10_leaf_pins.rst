@@ -75,8 +75,14 @@ on its pins stage (``pins/leaf/inner`` and ``pins/leaf/outer``).
    ================================= ==================== ===================
 
 The cells fell by the 12,608 leaf port buffers. The worst setup paths after the tree are the leaf inputs of the
-inner tiles, timed with run tile-09's views, whose leaf inputs were not closed early; run tile-11's views carry
-that margin. Of the hold buffers, 1,379 sit on leaf input nets, 1,121 of them beside the tile pin.
+inner tiles, timed with run tile-09's views, whose leaf inputs were not closed early. Of the hold buffers, 1,379
+sit on leaf input nets, 1,121 of them beside the tile pin.
+
+The tree stage was run again on the same placement with run tile-11's views, whose leaf inputs close 50 ps early,
+and with the tree stage of commit 99fb622, which steps each tile's clock delay buffers 3 um apart into the hub
+column: setup after the tree -21.0 ps at the slow corner (TNS -22.4 ps), hold -0.6 ps at the fast corner, 33,233
+cells. The worst path is now in the hub, from the write-combine buffer's ``issue_error`` into a response merge
+entry (-48.8 ps before repair); the leaf inputs no longer lead.
 
 Global route before its congestion iterations still overflowed M7 by about 1,200 over each outer tile: the pin
 plan fills a routing cell up to its free tracks, and where all three leaf edges overlap, in the quarter of an

@@ -15,112 +15,81 @@ tiles as black blocks on either side, and the M7 leaf port wires in the channels
 
 `ran_tile` after routing (run tile-08), 180.9 x 36.18 um.
 
-**Status: the tile is signed off; the top is not.** The first full pass has taken both levels to GDS and run the
-full `signoff run` on each, and `make signoff` has run to its end from a clean checkout: runs tile-09 (the tile),
-top-06 (the top to its tree), top-07 (the top's routing) and top-08 (the top's timing ECO, finish, both sign-off
-runs and the own checks), in one clone that was brought forward between sessions to commits whose changed files
-the kept stages did not read. `ran_tile` says SIGNOFF PASS (run tile-09, again in runs top-07 and top-08).
-`ran_top` meets setup (+7.7 ps) and IR drop (1.35% and 1.73% against 1.9%), and misses hold by up to 14.2 ps on 8
-endpoints, one slew limit by 2.5 ps and one clock slew by 1.5 ps; its 196 router markers, 2 LVS shorts and 36 DRC
-markers all lie at the tiles' edges, where the top's grid blocks tile pins (run top-08). Its sign-off verdict is
-SIGNOFF OPEN: every miss stands on a pending row. The grid now stops 1 um short of the tiles, which clears every
-tile pin; that grid has been built through global route (run top-09) but not yet routed in detail or signed off.
-The RTL is frozen at commit 2949619 (see the specification's RTL freeze section).
+**Status: neither level is signed off at this commit.** This commit changes the flow of both levels: the scan
+chains are stitched one clock-gate branch at a time, the tile's flow closes its leaf inputs 50 ps early and keeps a
+slew margin at placement, and every leaf port of the top has its pin on the die edge, with every second M7 strap
+pair left out over the outer tiles. {{TILE_STATUS}} The top has been built with these changes only to its clock
+tree and into global route (runs top-10 and top-11), so its sign-off figures below are still those of run top-08,
+whose leaf pins lay in the channels and whose grid and chains were the earlier ones; there it says SIGNOFF OPEN.
+No uninterrupted `make signoff` from an empty clone has run yet. The RTL is frozen at commit 2949619 (see the
+specification's RTL freeze section).
 
 ## Targets and results
 
-Figures come from the runs named; each run's record is in `runs/`. The tile's are the sign-off command's on run
-tile-09, the tile that `make signoff` built from a clean checkout of commit 706ef70 (the tile's files are the same
-at this commit), with extracted parasitics, at the slow corner (SS) for setup and the fast corner (FF) for hold.
-The top's are the sign-off command's on run top-08: the top of `make signoff` in the same clone, to the tree by
-the flow of commit 4cbb8e1 (run top-06), its routing by that of commit a0ddca8 (run top-07), and its timing ECO,
-finish, sign-off and own checks by that of commit 23ffc47. This commit's grid stage differs from theirs (the 1 um
-halo around the tiles, run top-09), so `make` here builds a top that no run has routed yet.
+Figures come from the runs named; each run's record is in `runs/`. The tile's are the sign-off command's on
+{{TILE_RUN_TEXT}}, with extracted parasitics, at the slow corner (SS) for setup and the fast corner (FF) for hold.
+The top's are the sign-off command's on run top-08 (commit 23ffc47's flow) unless the row names run top-11, the top
+of this commit's pin plan and chains to its clock tree and global route.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile +11.5 ps; top +7.7 ps | tile-09, top-08 |
-| Hold | at every corner | tile +0.6 ps at FF, +14.4 ps at SS; top -14.2 ps at FF (8 endpoints), -11.4 ps at TT (3), -2.4 ps at SS (1), against -20.1 ps at FF on 347 before the ECO (top-07) | tile-09, top-08 |
-| Shift mode | setup and hold | tile: setup +5,439 ps, hold as in func; top: setup +339.0 ps, hold as in func | tile-09, top-08 |
-| Slew | Liberty limits | tile: none over; top: one pin at 322.5 ps at SS, against 217 pins (worst 470 ps) before the ECO (top-07) | tile-09, top-08 |
-| Clock slew | 60 ps | tile 24.2 ps; top one pin of 8,120 at 61.5 ps (TT) | tile-09, top-08 |
-| Port-register skew | sign-off's clock check | tile 20.7 ps; top 41.1 ps (core clock, at most 50), 14.2 ps (host clock) | tile-09, top-08 |
-| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 27,606 placed and routed with tree and hold buffers | tile-09 |
-| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized (sign-off's count), 50,147 routed with tree, hold and ECO buffers | top-08 |
-| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at the floorplan, 60.5% placed, 68.4% routed | tile-03, tile-09 |
-| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-08, `make measure` |
-| SLVT share | at most 28% of cells | tile 14.45%, top 7.52% (routed) | top-08, `make measure-final` |
-| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains of the final top netlist (54,368 flip-flops) and the 8 of the final tile (5,781) shift correctly | top-08, `make scan` |
-| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-09 |
-| Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-09 |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile {{T_SETUP}}; top +7.7 ps (top-08); after the tree -21.0 ps with run tile-11's views, in the hub (top-11) | {{T_RUN}}, top-08, top-11 |
+| Hold | at every corner | tile {{T_HOLD}}; top -14.2 ps at FF (8 endpoints), -11.4 ps at TT (3), -2.4 ps at SS (1) (top-08) | {{T_RUN}}, top-08 |
+| Shift mode | setup and hold | tile: setup {{T_SHIFT}}, hold as in func; top: setup +339.0 ps, hold as in func (top-08) | {{T_RUN}}, top-08 |
+| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs {{T_LEAF}} at the 400 ps budget, closed 50 ps early for the top's wire from the die edge | {{T_RUN}} |
+| Slew | Liberty limits | tile: {{T_SLEW}}; top: one pin at 322.5 ps at SS (top-08) | {{T_RUN}}, top-08 |
+| Clock slew | 60 ps | tile {{T_CLKSLEW}}; top one pin of 8,120 at 61.5 ps (TT, top-08) | {{T_RUN}}, top-08 |
+| Port-register skew | sign-off's clock check | tile {{T_SKEW}}; top 41.1 ps (core clock, at most 50), 14.2 ps (host clock) (top-08) | {{T_RUN}}, top-08 |
+| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, {{T_CELLS}} placed and routed with tree and hold buffers | {{T_RUN}} |
+| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized (sign-off's count); 32,030 after the tree with the leaf pins on the die edge and chains by branch, against 48,844 (top-06) | top-11 |
+| Hold buffers at the tree | few | tile {{T_HOLDBUF}} (2,578 with chains in placement bands, tile-09); top 2,640, 1,379 of them on leaf inputs (6,768 in top-06) | {{T_RUN}}, top-11 |
+| Leaf pins | on the die edge | all 12,608 on the die edge: 3,152 on M5, 7,092 on M7, 2,364 on M2, M4 and M6 along the channels; the top's floorplan check passes | top-11, `make ran_top-check-pins` |
+| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at the floorplan, {{T_UTIL}} routed | {{T_RUN}} |
+| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-11, {{T_RUN}} |
+| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-11 |
+| SLVT share | at most 28% of cells | tile {{T_SLVT}}, top 10.9% after the tree (top-11) | {{T_RUN}}, top-11 |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift correctly through the final tile netlist of tile-11 and the hub chains of top-11 (40 checks) | tile-11, top-11, `make scan` |
+| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | {{T_RUN}} |
+| Response latency, leaf port to hub port | at most 7 cycles | 4 | {{T_RUN}} |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 20 | `make ci`, tile-09, top-08 |
-| Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | tile-09, top-08 |
-| Power | at the workload | tile 9.52 mW (3.50 mW of clock in tile-08); top 118.2 mW | tile-09, top-08 |
-| IR drop | 0.5% tile, 1.9% top | tile 0.33%; top 1.35% VDD, 1.73% VSS (worst at the write-combine SRAMs), per tile instance 1.13 to 1.28% VDD and 1.20 to 1.29% VSS; on the grid before the change 2.87% and 3.76% (top-04) | tile-09, top-08 |
-| Power virus | back-to-back broadcasts while every leaf port returns reads | 399 ns window, per tile 0.585 broadcasts and 0.043 to 0.045 leaf responses per core cycle; 96.1 mW at SS: tiles 7.79 to 7.81 mW each, hub cells 18.7 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity`, `make ir-map` on the databases of top-08 and tile-09 |
-| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 1.85 to 2.01% VDD (u_tile4: 1.53% at its pins, 0.48% inside) and 1.80 to 1.91% VSS; hub 3.69% VDD and 3.37% VSS, over the limit | `make ir-map` on the databases of top-08 and tile-09 |
-| DRC, LVS, router | clean | tile: 0 router markers, DRC and LVS pass (tile-09); top: 196 router markers after the ECO's route, all at the tiles' edges against the top's grid, 37 of them shorts; 2 LVS shorts; 36 DRC markers; against 2,342 markers, 95 LVS shorts and 151 DRC markers before the ECO (top-07) | tile-09, top-08 |
-| Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.4 ps fast; hold -2.4 ps slow (2 endpoints), -14.2 ps fast (18), the top's own scan hops. shift: setup +817.4 and +908.2 ps, hold +21.4 and +5.2 ps | `make flat-timing` on top-08 and tile-09 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 20 | `make ci`, top-08 |
+| Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | {{T_RUN}}, top-08 |
+| Power | at the workload | tile {{T_POWER}}; top 118.2 mW (top-08) | {{T_RUN}}, top-08 |
+| IR drop | 0.5% tile, 1.9% top | tile {{T_IR}}; top 1.35% VDD, 1.73% VSS (top-08, every M7 strap pair) | {{T_RUN}}, top-08 |
+| Power virus | back-to-back broadcasts while every leaf port returns reads | 399 ns window, per tile 0.585 broadcasts and 0.043 to 0.045 leaf responses per core cycle; 96.1 mW at SS: tiles 7.79 to 7.81 mW each, hub cells 18.7 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` on the databases of top-08 and tile-09 |
+| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 1.85 to 2.01% VDD and 1.80 to 1.91% VSS; hub 3.69% VDD and 3.37% VSS, over the limit, beside the tiles' clock delay buffers (top-08 and tile-09; the tree stage now spreads those buffers, not yet run through) | `make ir-map` |
+| DRC, LVS, router | clean | tile: {{T_ROUTE}}; top: 196 router markers, 2 LVS shorts, 36 DRC markers (top-08) | {{T_RUN}}, top-08 |
+| Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.4 ps fast; hold -2.4 ps slow (2 endpoints), -14.2 ps fast (18) | `make flat-timing` on top-08 and tile-09 |
 
 ## Open
 
-- Top routing: after the timing ECO's route, 196 router markers remain (run top-08), every one within 0.5 um of a
-  tile's edge and 166 against the top's grid, whose M5 straps in the channels and M6 straps in the hub column end
-  0.1 um from the tiles in line with 514 M5 and 42 M6 tile pins. They give the top's 2 LVS shorts, 37 shorts and
-  196 violations in sign-off's routing check, and its 36 DRC markers. The grid stage now keeps its straps 1 um
-  from the tiles, which leaves no tile pin blocked and gave no global-route overflow and slightly better timing
-  (run top-09); the top is to be routed and signed off again from that grid. The routing stage ran its router for
-  three iterations only (run top-07); the ECO's router took the markers from 2,342 to 196 in six (run top-08).
-- Top hold: -14.2 ps at FF, -11.4 ps at TT and -2.4 ps at SS on 8, 3 and 1 endpoints, scan inputs in the tag check
-  and the reorder buffer, in both modes (run top-08). The timing ECO (`make ran_top-eco`) repaired hold to +3.8 ps
-  at FF by its own timing, in which its 1,138 new buffers' nets have no wire, and its router's first iterations
-  went over the whole top again, so that the extracted result moved. A larger hold margin or a second ECO pass is the
-  next step. A threshold-voltage ECO on the ECO's database took fast hold to -7.3 ps but raised the slew on the
-  tiles' reset pins to 610 ps, and is not in the flow (run top-08).
-- The ECO's detailed route stopped with DRT-1231 (a pin without access point) in its iteration 14 and wrote no
-  database; the stage now stops its router after iteration 5 (`TOP_ECO_DROUTE_END_ITER`), where the markers had
-  levelled off (run top-08).
-- Top slew: one pin at 322.5 ps against 320 ps at SS after the ECO (217 pins in run top-07); one clock pin at 61.5
-  ps against 60 ps at TT, on a net whose BUFx12f drives 15.6 fF of wire, since no stage after the tree repairs
-  clock nets (run top-08).
-- Top setup holds +7.7 ps at sign-off (run top-08), with an 80 ps margin at the top's repairs. A rewrite of the
-  response merge's select was proven equal to the frozen RTL but took the hub to 29,444 cells against its 28,000
-  ceiling, and was not kept (run top-05).
-- The own IR map at 1.25 times the virus power (`make ir-map`) holds every tile instance within 3% (worst
-  u_tile4's VDD, 2.01%), but reads 3.69% on the hub's VDD and 3.37% on its VSS. The 23 hub pins over 3% on VDD
-  all sit beside the clock delay buffers of tiles 0 to 3 (BUFx4, 0.22 mW each) in the first sites of the hub
-  column's rows at x = 183 um, and beside tile 5's at x = 245 um. The map ran on the finished databases of runs
-  top-08 and tile-09, whose top is not signed off and has the grid from before run top-09's halo.
-- The virus window of the workload run carries 0.585 broadcasts per core cycle into each tile but only 0.043 to
-  0.045 leaf responses per core cycle per tile, since only 138 reads are outstanding across the run.
-- Tile margins are thin: setup +11.5 ps and hold +0.6 ps at sign-off (run tile-09).
-- Hold repair at the top needs about 6,800 buffers at the tree stage (runs top-05 and top-06), mostly on scan-in
-  pins of flops on different clock-gate branches, and the tile about 3,200. Stitching each chain along one
-  clock-gate branch would remove most of them.
-- Detailed routing is slow at the top: 25, 33 and 24 minutes for its first three iterations with 12 threads (run
-  top-07), and the ECO's router goes over the whole top again in its first three (54.6 minutes, run top-08); the
-  tile's whole route took 68 minutes in run tile-09. The tile's routing ECO (`make ran_tile-eco`) also reroutes
-  the whole tile even with unchanged cells locked (run tile-07).
-- `make signoff` has run to its end only across sessions, in one clone brought forward between them (runs tile-09,
-  top-06, top-07 and top-08), with the top's detailed router stopped after three iterations and the ECO's stage run
-  in a build folder of its own from the same inputs; no single uninterrupted run from an empty clone exists, and
-  none of this commit's grid.
-- Both levels' global-route stages now run `flow/scripts/route.tcl`, whose change rebuilds the tile from its
-  global route on. Run with 2 threads on the tree databases of runs tile-09 and top-06, the stage wrote
-  databases equal byte for byte to the global routes of runs tile-09 and top-07. The tile has not been routed
-  again since.
-- The hub is 50,147 cells after the tree, repairs and the ECO against the plan's 14,000 (27,383 synthesized). The
-  per-tile response FIFOs, the reorder buffer's valid and status flip-flops and the host FIFOs hold most of its
-  8,112 flip-flops.
-- 48 of the 64 leaf ports end on M7 pins inside the channels between tiles (see the integration notes). Routing
-  them to the die edge is not built yet.
-- The farthest leaf register of the tile is 69.3 um from its pin against the plan's 60 um. It is listed in
-  `signoff/pending` and the floorplan check prints it as OPEN.
-- Port-register skew is judged by the sign-off command's clock check (20.7 ps in the tile, run tile-09), so the
-  project has no script of its own for it.
-- The hub's reset distribution to tiles 4 and 5 (`tile_rst_n`) read -70 ps in flat timing on placement stand-ins;
-  flat timing of the routed levels (runs top-08 and tile-09) finds no setup miss anywhere.
+- The top is not routed at this commit. Its pin plan, grid and chains have been built to the clock tree and global
+  route (runs top-10 and top-11). Global route of the plan {{GR_RESULT}} Over an outer tile, where all three leaf
+  edges overlap (the quarter nearest the hub), the leaf wires take 13 of 13.5 free M7 tracks per um, so the plan
+  is near M7's capacity there.
+- IR drop of the thinned grid: every second M7 strap pair is left out over the outer tiles for the leaf wires. The
+  own map at a uniform input activity of 0.5 (an upper bound) rose from 6.80% to 9.80% on u_tile4's VSS (run
+  top-10). The map at 1.25 times the virus power needs the routed top, and the hub read 3.69% there on run top-08,
+  beside the tiles' clock delay buffers, which the tree stage now steps 3 um apart.
+- Top timing after the tree (run top-11 with run tile-11's views): setup -21.0 ps in the hub (the write-combine
+  buffer's ``issue_error`` into a response merge entry, -48.8 ps before repair) and hold -0.6 ps at FF. The leaf
+  inputs of the inner tiles, at -36.5 ps with run tile-09's views, no longer lead.
+- Top hold buffers: 1,379 of the 2,640 at the tree sit on leaf input nets, 1,121 of them beside the tile pins,
+  because the leaf inputs have no buffer and the tiles' registers are clocked up to 16 ps after the hub's mean. A
+  hold margin at the tile's leaf inputs would remove them.
+- The top's timing ECO now repairs hold to 20 ps (run top-08 lost 18 ps between the ECO's own timing and sign-off);
+  no run has used it yet. One clock pin read 61.5 ps at TT in run top-08, and no stage after the tree repairs clock
+  nets.
+- The global router takes every routing layer of the top at full capacity on M7 (`ROUTE_TOP_LAYER_ADJUSTMENT`),
+  over the hub column too, where M7 carries ordinary hub nets.
+- Scan wires are longer with chains by branch: 16,000 um in the tile against 7,200 um in placement bands, and the
+  chains end where their last branch ends, so a chain's last flip-flop can drive 114 um to its output buffer.
+- The virus window carries 0.585 broadcasts per core cycle into each tile but only 0.043 to 0.045 leaf responses
+  per core cycle per tile, since only 138 reads are outstanding across the run.
+- `make signoff` has not run uninterrupted from an empty clone. Its schedule (see below) is estimated at about
+  4 h 45 min from earlier stage times; the tile's detailed route took 61.6 minutes with 8 threads (run tile-11).
+- Port-register skew is judged by the sign-off command's clock check, so the project has no script of its own for
+  it.
 
 ## Using the repository
 
@@ -130,7 +99,8 @@ only, `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants at both levels, the tile flow through global placement with its checks, early sign-off of both levels, four-state reset simulation |
+| `make ci` | the test command: function checks with mutants at both levels, the tile flow through global placement with its floorplan and scan check, the top's flow through scan stitching with its floorplan and scan check (each check also on a bad case that must fail), early sign-off of both levels, four-state reset simulation |
+| `make ran_top-check-floorplan`, `make ran_top-check-floorplan-bad` | the top's floorplan and scan check: outline, channels, macro places and orientation, keep-outs, pin sides and layers on the pins stage, the 13 chains on the stitch stage; and the same on a bad case |
 | `make bench` | both testbenches in Verilator |
 | `make entries` | the tile at 2 and 8 response entries, with its throughput |
 | `make model` | the Murphi protocol models (a few minutes, outside CI) |
