@@ -163,7 +163,7 @@ project's own scripts and flow runs.
      - moderate, area and power
      - Chains are stitched one clock-gate branch at a time (specification, Test): 60 hops between branches in the
        tile and 73 in the hub, 459 hold buffers at the tile's tree.
-     - runs tile-10 and tile-11; ``make scan``; the floorplan checks' chain items
+     - runs tile-10 to tile-12 and top-11; ``make scan``; the floorplan checks' chain items
    * - 24
      - Reading the change of case 23, a branch with flip-flops on both halves of the chains' U was placed by the
        mean of their positions near the U's far end, and a branch's flip-flops sorted along the U zig-zagged across
@@ -181,7 +181,8 @@ project's own scripts and flow runs.
      - serious
      - The tile's flow closes its leaf inputs 50 ps early (``LEAF_INPUT_MARGIN``), while sign-off holds both
        levels to 400 ps. The split is in the specification's Floorplan section.
-     - run tile-11 (tile sign-off at 400 ps); the top's timing with that tile, open until the top is routed
+     - runs tile-11 and tile-12 (leaf inputs +61.0 ps at the slow corner at 400 ps); run top-11's tree with run
+       tile-11's views, where the leaf inputs no longer lead; the routed top is open
    * - 26
      - Reading the leaf pin plan, the stitch stage buffered every unbuffered input, so 4,992 leaf inputs got a
        buffer at the die edge, whose wires left their M7 tracks and overflowed M7 over the outer tiles (1,779 of

@@ -465,7 +465,7 @@ are spread over its eighth of the edge on M5, request data first, then its three
 The leaf registers lie within 75 um of their leaf pins (69.3 um at global placement in run tile-11). Each of a mid
 router's 8 response entries takes data from all four of its leaf ports, on both long edges, so the entries lie
 between the edges and up to a quarter of the strip away from the farthest leaf. The leaf inputs still meet their
-400 ps budget with 62.6 ps to spare at the slow corner (run tile-11), which covers the top's wire from the die
+400 ps budget with 61.0 ps to spare at the slow corner (run tile-12), which covers the top's wire from the die
 edge.
 The tile routes signals on M1 to M6, and its power pins are its M6 straps. The scan ports are at the hub edge. The
 8 scan chains follow the clock-gate branches (see Test), so chain 0 starts and chain 7 ends near the hub edge and the

@@ -264,3 +264,14 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - n/a
      - 4,113.8
      - :doc:`tile_11_leaf_margin`
+   * - tile-12
+     - ran_tile, this commit's flow: chains by branch, leaf inputs closed early, hold and slew margins
+     - detailed route, threshold-voltage ECO, full sign-off (PASS with ``--record``)
+     - +12.9
+     - 0
+     - +6.6 (fast)
+     - 0
+     - 0 router
+     - 26,480
+     - 4,344.7
+     - :doc:`tile_12_margins`

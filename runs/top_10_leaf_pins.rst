@@ -88,6 +88,9 @@ Global route before its congestion iterations still overflowed M7 by about 1,200
 plan fills a routing cell up to its free tracks, and where all three leaf edges overlap, in the quarter of an
 outer tile nearest the hub, the wires take 13 of 13.5 free tracks per um, so any other wire there overflows. M6
 overflowed in the hub column beside the SRAMs as it did before the change (1,740 against 1,338 in run top-06's
-tree database), and along the channels' outer ends where the escaping leaves run. GLOBAL_ROUTE_RESULT
+tree database), and along the channels' outer ends where the escaping leaves run. With its congestion iterations, global route ran 41 of its 50 in 2 h 20 min with 4 threads,
+each slower than the last (about 7 minutes by then), and had not finished when the run was stopped, so this run
+has no global-route overflow, timing or wire length after its iterations. Run top-06's global route ended its
+iterations in 1.6 minutes.
 
 The IR drop of this grid at 1.25 times the virus power was not run, since the own map needs the routed top.

@@ -8,17 +8,18 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 <img src="doc/images/ran_top_routed.png" width="600" alt="ran_top after detailed routing">
 
-`ran_top` after its timing ECO and detailed routing (run top-08), 431.9 x 182.8 um: the routed hub column in the middle, the eight
-tiles as black blocks on either side, and the M7 leaf port wires in the channels between them.
+`ran_top` after its timing ECO and detailed routing (run top-08, with the earlier pin plan), 431.9 x 182.8 um: the
+routed hub column in the middle, the eight tiles as black blocks on either side, and the leaf pins of that plan in
+the channels between them.
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
-`ran_tile` after routing (run tile-08), 180.9 x 36.18 um.
+`ran_tile` after routing (run tile-12), 180.9 x 36.18 um.
 
 **Status: neither level is signed off at this commit.** This commit changes the flow of both levels: the scan
 chains are stitched one clock-gate branch at a time, the tile's flow closes its leaf inputs 50 ps early and keeps a
 slew margin at placement, and every leaf port of the top has its pin on the die edge, with every second M7 strap
-pair left out over the outer tiles. {{TILE_STATUS}} The top has been built with these changes only to its clock
+pair left out over the outer tiles. The tile has been routed and signed off with them (run tile-12): every check passes, setup +12.9 ps and hold +6.6 ps, and the run with `--record` says TILE_VERDICT. The top has been built with these changes only to its clock
 tree and into global route (runs top-10 and top-11), so its sign-off figures below are still those of run top-08,
 whose leaf pins lay in the channels and whose grid and chains were the earlier ones; there it says SIGNOFF OPEN.
 No uninterrupted `make signoff` from an empty clone has run yet. The RTL is frozen at commit 2949619 (see the
@@ -27,44 +28,44 @@ specification's RTL freeze section).
 ## Targets and results
 
 Figures come from the runs named; each run's record is in `runs/`. The tile's are the sign-off command's on
-{{TILE_RUN_TEXT}}, with extracted parasitics, at the slow corner (SS) for setup and the fast corner (FF) for hold.
+run tile-12, the tile of this commit's flow, built in a build folder of its own from run tile-09's global placement (its synthesis, floorplan and global placement are unchanged), with extracted parasitics, at the slow corner (SS) for setup and the fast corner (FF) for hold.
 The top's are the sign-off command's on run top-08 (commit 23ffc47's flow) unless the row names run top-11, the top
 of this commit's pin plan and chains to its clock tree and global route.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile {{T_SETUP}}; top +7.7 ps (top-08); after the tree -21.0 ps with run tile-11's views, in the hub (top-11) | {{T_RUN}}, top-08, top-11 |
-| Hold | at every corner | tile {{T_HOLD}}; top -14.2 ps at FF (8 endpoints), -11.4 ps at TT (3), -2.4 ps at SS (1) (top-08) | {{T_RUN}}, top-08 |
-| Shift mode | setup and hold | tile: setup {{T_SHIFT}}, hold as in func; top: setup +339.0 ps, hold as in func (top-08) | {{T_RUN}}, top-08 |
-| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs {{T_LEAF}} at the 400 ps budget, closed 50 ps early for the top's wire from the die edge | {{T_RUN}} |
-| Slew | Liberty limits | tile: {{T_SLEW}}; top: one pin at 322.5 ps at SS (top-08) | {{T_RUN}}, top-08 |
-| Clock slew | 60 ps | tile {{T_CLKSLEW}}; top one pin of 8,120 at 61.5 ps (TT, top-08) | {{T_RUN}}, top-08 |
-| Port-register skew | sign-off's clock check | tile {{T_SKEW}}; top 41.1 ps (core clock, at most 50), 14.2 ps (host clock) (top-08) | {{T_RUN}}, top-08 |
-| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, {{T_CELLS}} placed and routed with tree and hold buffers | {{T_RUN}} |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile +12.9 ps (SS), +142.2 ps (TT), +213.4 ps (FF); top +7.7 ps (top-08); after the tree -21.0 ps with run tile-11's views, in the hub (top-11) | tile-12, top-08, top-11 |
+| Hold | at every corner | tile +6.6 ps at FF, +13.6 ps at TT, +19.1 ps at SS; top -14.2 ps at FF (8 endpoints), -11.4 ps at TT (3), -2.4 ps at SS (1) (top-08) | tile-12, top-08 |
+| Shift mode | setup and hold | tile: setup +5,464 ps, hold as in func; top: setup +339.0 ps, hold as in func (top-08) | tile-12, top-08 |
+| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, at the 400 ps budget, closed 50 ps early for the top's wire from the die edge | tile-12 |
+| Slew | Liberty limits | tile: none over, worst 278.2 ps; top: one pin at 322.5 ps at SS (top-08) | tile-12, top-08 |
+| Clock slew | 60 ps | tile 28.4 ps; top one pin of 8,120 at 61.5 ps (TT, top-08) | tile-12, top-08 |
+| Port-register skew | sign-off's clock check | tile 31.1 ps; top 41.1 ps (core clock, at most 50), 14.2 ps (host clock) (top-08) | tile-12, top-08 |
+| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,480 placed and routed with tree and hold buffers | tile-12 |
 | Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized (sign-off's count); 32,030 after the tree with the leaf pins on the die edge and chains by branch, against 48,844 (top-06) | top-11 |
-| Hold buffers at the tree | few | tile {{T_HOLDBUF}} (2,578 with chains in placement bands, tile-09); top 2,640, 1,379 of them on leaf inputs (6,768 in top-06) | {{T_RUN}}, top-11 |
+| Hold buffers at the tree | few | tile 519 at the tree and 68 at global route (2,578 with chains in placement bands, tile-09); top 2,640, 1,379 of them on leaf inputs (6,768 in top-06) | tile-12, top-11 |
 | Leaf pins | on the die edge | all 12,608 on the die edge: 3,152 on M5, 7,092 on M7, 2,364 on M2, M4 and M6 along the channels; the top's floorplan check passes | top-11, `make ran_top-check-pins` |
-| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at the floorplan, {{T_UTIL}} routed | {{T_RUN}} |
-| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-11, {{T_RUN}} |
+| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at the floorplan, 69.2% routed | tile-12 |
+| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-11, tile-12 |
 | Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-11 |
-| SLVT share | at most 28% of cells | tile {{T_SLVT}}, top 10.9% after the tree (top-11) | {{T_RUN}}, top-11 |
+| SLVT share | at most 28% of cells | tile 14.8% (global route stage), top 10.9% after the tree (top-11) | tile-12, top-11 |
 | Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift correctly through the final tile netlist of tile-11 and the hub chains of top-11 (40 checks) | tile-11, top-11, `make scan` |
-| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | {{T_RUN}} |
-| Response latency, leaf port to hub port | at most 7 cycles | 4 | {{T_RUN}} |
+| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-12 |
+| Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-12 |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 20 | `make ci`, top-08 |
-| Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | {{T_RUN}}, top-08 |
-| Power | at the workload | tile {{T_POWER}}; top 118.2 mW (top-08) | {{T_RUN}}, top-08 |
-| IR drop | 0.5% tile, 1.9% top | tile {{T_IR}}; top 1.35% VDD, 1.73% VSS (top-08, every M7 strap pair) | {{T_RUN}}, top-08 |
+| Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | tile-12, top-08 |
+| Power | at the workload | tile 9.51 mW; top 118.2 mW (top-08) | tile-12, top-08 |
+| IR drop | 0.5% tile, 1.9% top | tile 0.28%; top 1.35% VDD, 1.73% VSS (top-08, every M7 strap pair) | tile-12, top-08 |
 | Power virus | back-to-back broadcasts while every leaf port returns reads | 399 ns window, per tile 0.585 broadcasts and 0.043 to 0.045 leaf responses per core cycle; 96.1 mW at SS: tiles 7.79 to 7.81 mW each, hub cells 18.7 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` on the databases of top-08 and tile-09 |
 | IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 1.85 to 2.01% VDD and 1.80 to 1.91% VSS; hub 3.69% VDD and 3.37% VSS, over the limit, beside the tiles' clock delay buffers (top-08 and tile-09; the tree stage now spreads those buffers, not yet run through) | `make ir-map` |
-| DRC, LVS, router | clean | tile: {{T_ROUTE}}; top: 196 router markers, 2 LVS shorts, 36 DRC markers (top-08) | {{T_RUN}}, top-08 |
+| DRC, LVS, router | clean | tile: 0 router markers, DRC and LVS pass; top: 196 router markers, 2 LVS shorts, 36 DRC markers (top-08) | tile-12, top-08 |
 | Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.4 ps fast; hold -2.4 ps slow (2 endpoints), -14.2 ps fast (18) | `make flat-timing` on top-08 and tile-09 |
 
 ## Open
 
 - The top is not routed at this commit. Its pin plan, grid and chains have been built to the clock tree and global
-  route (runs top-10 and top-11). Global route of the plan {{GR_RESULT}} Over an outer tile, where all three leaf
+  route (runs top-10 and top-11). Global route of the plan ran 41 of its 50 congestion iterations in 2 h 20 min with 4 threads and had not finished when the run was stopped; before its iterations it overflowed 22,441 (M7 1,460, M6 14,152, much of the M6 in the hub column beside the SRAMs as in run top-06). Over an outer tile, where all three leaf
   edges overlap (the quarter nearest the hub), the leaf wires take 13 of 13.5 free M7 tracks per um, so the plan
   is near M7's capacity there.
 - IR drop of the thinned grid: every second M7 strap pair is left out over the outer tiles for the leaf wires. The
