@@ -3,18 +3,18 @@ ran_tile,bench_rsp_latency_cycles,4
 ran_tile,bench_rsp_per_kcycle,1000
 ran_tile,bench_virus_end_ns,104
 ran_tile,bench_virus_start_ns,92
-ran_tile,cell_area_um2,4293.96
+ran_tile,cell_area_um2,4344.72
 ran_tile,core_area_um2,6311.68
 ran_tile,die_area_um2,6544.96
 ran_tile,excepted_endpoints,0
 ran_tile,exceptions,1
-ran_tile,hold_slack_ns,0.000579
+ran_tile,hold_slack_ns,0.006613
 ran_tile,period_ns,1
-ran_tile,power_mw,9.52185
-ran_tile,setup_slack_ns,0.011477
+ran_tile,power_mw,9.50893
+ran_tile,setup_slack_ns,0.012856
 ran_tile,synth_cells,21609
 ran_tile,timed_endpoints,31161
-ran_tile,wire_length_um,190398
+ran_tile,wire_length_um,198762
 ran_top,bench_virus_end_ns,989
 ran_top,bench_virus_start_ns,590
 ran_top,cell_area_um2,6900.44

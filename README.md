@@ -16,14 +16,15 @@ the channels between them.
 
 `ran_tile` after routing (run tile-12), 180.9 x 36.18 um.
 
-**Status: neither level is signed off at this commit.** This commit changes the flow of both levels: the scan
+**Status: the tile is signed off; the top is not.** This commit changes the flow of both levels: the scan
 chains are stitched one clock-gate branch at a time, the tile's flow closes its leaf inputs 50 ps early and keeps a
 slew margin at placement, and every leaf port of the top has its pin on the die edge, with every second M7 strap
-pair left out over the outer tiles. The tile has been routed and signed off with them (run tile-12): every check passes, setup +12.9 ps and hold +6.6 ps, and the run with `--record` says TILE_VERDICT. The top has been built with these changes only to its clock
-tree and into global route (runs top-10 and top-11), so its sign-off figures below are still those of run top-08,
-whose leaf pins lay in the channels and whose grid and chains were the earlier ones; there it says SIGNOFF OPEN.
-No uninterrupted `make signoff` from an empty clone has run yet. The RTL is frozen at commit 2949619 (see the
-specification's RTL freeze section).
+pair left out over the outer tiles. The tile has been routed and signed off with these changes: run tile-12 says
+SIGNOFF PASS (with `--record`, which renewed `runs/signoff.csv`), with setup +12.9 ps and hold +6.6 ps. The top
+has been built with them only to its clock tree and into global route (runs top-10 and top-11), so its sign-off
+figures below are still those of run top-08, whose leaf pins lay in the channels and whose grid and chains were the
+earlier ones; there it says SIGNOFF OPEN. No uninterrupted `make signoff` from an empty clone has run yet. The RTL
+is frozen at commit 2949619 (see the specification's RTL freeze section).
 
 ## Targets and results
 
