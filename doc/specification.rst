@@ -593,6 +593,23 @@ therefore stops after the first 8 responses until the tiles have delivered their
    host responses per core cycle                         0.427
    ===================================================== ===========================
 
+The top's grid has changed once since the first routed top. The first grid (run top-04) had M7 straps every
+10.8 um and the M8 and M9 mesh every 10 um, which put one strap of each net under a bump pad. The final grid has M7
+every 5.4 um and the mesh every 5 um, with three straps of each net under every pad. It also stops the hub's and
+channels' M5 and M6 straps 1 um short of the tiles and leaves out every second M7 strap pair over the outer tiles,
+where the leaf wires cross. The grid stage builds the final grid, and ``GRID_VARIANT=first`` makes it build the
+first one again.
+
+``make ir-map`` maps the finished top with its own grid. ``make ir-map-before`` takes the finished top, removes its
+grid, builds the first grid in its place with the grid stage, writes the bump feed points from that grid and runs
+the same map with the same activity, scale and tile drop. ``make ir-map-rebuilt`` does the same with the final
+grid, which you need only for a top that was routed with an earlier grid. The signal wires stay as they were
+routed, so the rebuilt database serves the map alone, and the grid stage's log counts the new grid shapes on M1
+to M7 that the old grid and the macros' supply pins did not cover. Each map writes a picture of both rails
+(``ir_map_after.svg``, ``ir_map_before.svg`` or ``ir_map_rebuilt.svg``) beside its report, or into
+``IR_IMAGE_FOLDER`` if you set it. The colors run from 0 to the 3% limit in every picture, so two maps compare
+directly.
+
 RTL freeze
 ----------
 

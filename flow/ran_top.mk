@@ -22,7 +22,7 @@ TOP_ORFS_NETLIST := $(TOP_ORFS_RESULTS)/1_2_yosys.v
 TOP_RTL = $(if $(wildcard designs/ran_top.json),$(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ran_top.json)))
 
 # Settings of the own stages, by stage
-TOP_TARGETS := ran_top-% $(TOP_BUILD)/% doc/images/ran_top_% signoff/ran_top.bumps.toml
+TOP_TARGETS := ran_top-% $(TOP_BUILD)/% doc/images/ran_top_% signoff/ran_top.bumps.toml ir-map-before ir-map-rebuilt
 $(TOP_TARGETS): export PLATFORM_VARS = $(TOP_BUILD)/platform.tcl
 $(TOP_TARGETS): export DESIGN_NAME = ran_top
 $(TOP_TARGETS): export SDC_FILE = $(TOP_SDC)
@@ -35,6 +35,8 @@ $(TOP_TARGETS): export EDGE_ROWS = 16
 $(TOP_TARGETS): export TAP_DISTANCE = 25
 $(TOP_TARGETS): export PIN_PLAN = flow/scripts/top_pins.tcl
 $(TOP_TARGETS): export PIN_LENGTH = 0.192
+# Power grid: final, or first for run top-04's grid
+$(TOP_TARGETS): export GRID_VARIANT = final
 $(TOP_TARGETS): export GRID_M7_TILE_STEP = 2
 # Leaf pins: the channels' horizontal tracks at the stack edges, the rest on M7 over the tiles
 $(TOP_TARGETS): export LEAF_ESCAPE_LAYERS = M2 M4 M6

@@ -332,3 +332,16 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - n/a
      - n/a
      - :doc:`virus_01_full_rate`
+   * - ir-01
+     - ran_top with eight ran_tile, final databases of runs top-08 and tile-09 (not signed off), virus activity of the bench before its full-rate change
+     - static IR maps at 1.25 times the virus power with the first grid, run top-08's grid and the present grid
+       rebuilt (``make ir-map``, ``ir-map-before``, ``ir-map-rebuilt``): worst 4.78%, 3.69% and 3.70%, all on the
+       hub's VDD, over the 3% limit; 226, 270 and 337 s with 4 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ir_01_grid_maps`

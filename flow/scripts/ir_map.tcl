@@ -341,6 +341,7 @@ foreach group [concat $tiles hub] {
       set where "pins at [lrange $top_where 2 end], inside at [lrange $tile($group,$net) 1 end] in the tile"
     }
     set sum_pct [expr {$top_pct + $tile_pct}]
+    set result($group,$net) [list $sum_pct [lindex $top_where 0] [lindex $top_where 2] [lindex $top_where 3]]
     append line [format "   %7.3f %7s %8.3f%s" $top_pct $tile_text $sum_pct [expr {$sum_pct > $limit ? "!" : " "}]]
     if {$sum_pct > $worst_pct} {
       set worst_pct $sum_pct
@@ -353,6 +354,159 @@ puts $report ""
 puts $report [format "Worst: %.3f%%, %s" $worst_pct $worst_text]
 close $report
 puts [exec cat $::env(IR_REPORT)]
+
+# Draw the map of both rails
+# Each rail gets a panel: the drop of the top's cells in 2 um squares, each tile filled with its own drop added,
+# the rail's bump feed points and its worst point ringed. The colors run from 0 to the limit in every map, so that
+# the maps of two grids compare directly; a drop over the limit is magenta.
+proc drop_color {pct limit} {
+  if {$pct > $limit} {
+    return "#e000e0"
+  }
+  set stops {{0 48 18 59} {0.25 70 134 251} {0.5 26 228 182} {0.75 250 186 57} {1 210 49 5}}
+  set level [expr {min(round($pct / $limit * 30), 30) / 30.0}]
+  foreach low [lrange $stops 0 end-1] high [lrange $stops 1 end] {
+    if {$level <= [lindex $high 0]} {
+      set share [expr {($level - [lindex $low 0]) / ([lindex $high 0] - [lindex $low 0])}]
+      set color "#"
+      foreach channel {1 2 3} {
+        set from [lindex $low $channel]
+        append color [format %02x [expr {round($from + $share * ([lindex $high $channel] - $from))}]]
+      }
+      return $color
+    }
+  }
+}
+set die [[block] getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set panel_height [expr {$die_height + 16}]
+set bar_x [expr {$die_width + 10}]
+set picture_width [expr {$die_width + 60}]
+set picture_height [expr {2 * $panel_height + 18}]
+set svg [open $::env(IR_IMAGE) w]
+puts $svg [format {<svg xmlns="http://www.w3.org/2000/svg" width="%d" height="%d" viewBox="0 0 %.1f %.1f" font-family="sans-serif">} \
+  [expr {round($picture_width * 2.5)}] [expr {round($picture_height * 2.5)}] $picture_width $picture_height]
+puts $svg "<!-- Written by flow/scripts/ir_map.tcl from $::env(STAGE_INPUT), $::env(IR_TILE_INPUT) and $::env(IR_BUMPS) -->"
+puts $svg [format {<rect width="%.1f" height="%.1f" fill="white"/>} $picture_width $picture_height]
+set square 2.0
+foreach net {VDD VSS} panel {0 1} {
+  set top_y [expr {$panel * $panel_height + 12}]
+
+  # Bin the other instances' drops
+  set bins [dict create]
+  set stream [open [file join $::env(IR_FOLDER) top_$net.voltage.csv]]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] inst pin layer x y voltage
+    if {[dict exists $groups $inst]} {
+      continue
+    }
+    set pct [expr {100.0 * ($net eq "VDD" ? $supply - $voltage : $voltage) * $scale / $supply}]
+    set key [expr {int($x / $square)}],[expr {int($y / $square)}]
+    if {![dict exists $bins $key] || [dict get $bins $key] < $pct} {
+      dict set bins $key $pct
+    }
+  }
+  close $stream
+
+  # Draw the squares, each run of one color along a row as one rectangle
+  set rows [dict create]
+  dict for {key pct} $bins {
+    lassign [split $key ,] column row
+    dict lappend rows $row [list $column [drop_color $pct $limit]]
+  }
+  puts $svg [format {<rect x="0" y="%.1f" width="%.1f" height="%.1f" fill="#d8d8d8"/>} $top_y $die_width $die_height]
+  dict for {row squares} $rows {
+    set squares [lsort -integer -index 0 $squares]
+    set start ""
+    foreach item [concat $squares {{-1 none}}] {
+      lassign $item column color
+      if {$start ne "" && ($column != $last + 1 || $color ne $run_color)} {
+        puts $svg [format {<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="%s"/>} [expr {$start * $square}] \
+          [expr {$top_y + $die_height - ($row + 1) * $square}] [expr {($last - $start + 1) * $square}] $square $run_color]
+        set start ""
+      }
+      if {$start eq ""} {
+        set start $column
+        set run_color $color
+      }
+      set last $column
+    }
+  }
+
+  # Draw the tiles and SRAMs
+  set labels {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne "ran_tile" && ![string match "fakeram*" $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [microns [$box xMin]]
+    set y [expr {$top_y + $die_height - [microns [$box yMax]]}]
+    set width [microns [$box getDX]]
+    set height [microns [$box getDY]]
+    if {$master eq "ran_tile"} {
+      set pct [lindex $result([$inst getName],$net) 0]
+      puts $svg [format {<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="%s" stroke="black" stroke-width="0.4"/>} \
+        $x $y $width $height [drop_color $pct $limit]]
+      set label [format "%s %.2f%%" [$inst getName] $pct]
+      set label_width [expr {[string length $label] * 3.4 + 3}]
+      lappend labels [format {<rect x="%.1f" y="%.1f" width="%.1f" height="9" fill="white" fill-opacity="0.85"/>} \
+        [expr {$x + ($width - $label_width) / 2}] [expr {$y + $height / 2 - 4.5}] $label_width]
+      lappend labels [format {<text x="%.1f" y="%.1f" font-size="6" text-anchor="middle">%s</text>} \
+        [expr {$x + $width / 2}] [expr {$y + $height / 2 + 2}] $label]
+    } else {
+      puts $svg [format {<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="none" stroke="black" stroke-width="0.3"/>} \
+        $x $y $width $height]
+    }
+  }
+
+  # Mark the bump feed points
+  foreach {-> x y} $points($net) {
+    puts $svg [format {<circle cx="%s" cy="%.2f" r="0.7" fill="black"/>} $x [expr {$top_y + $die_height - $y}]]
+  }
+
+  # Label the tiles over the bumps
+  puts $svg [join $labels "\n"]
+
+  # Ring the worst point of the rail
+  set worst_group ""
+  foreach group [concat $tiles hub] {
+    if {$worst_group eq "" || [lindex $result($group,$net) 0] > [lindex $result($worst_group,$net) 0]} {
+      set worst_group $group
+    }
+  }
+  lassign $result($worst_group,$net) pct inst x y
+  foreach radius {5 6} color {white black} {
+    puts $svg [format {<circle cx="%.1f" cy="%.1f" r="%d" fill="none" stroke="%s" stroke-width="1"/>} $x \
+      [expr {$top_y + $die_height - $y}] $radius $color]
+  }
+  set title [format "%s at %s times the virus power, tile and top added: worst %.2f%% (%s, %s), limit %.2f%%" $net \
+    $scale $pct $worst_group $inst $limit]
+  puts $svg [format {<text x="0" y="%.1f" font-size="6">%s</text>} [expr {$top_y - 3}] $title]
+}
+
+# Draw the color scale
+set bar_height [expr {2 * $panel_height - 30}]
+for {set step 0} {$step <= 30} {incr step} {
+  set pct [expr {$limit * $step / 30.0}]
+  puts $svg [format {<rect x="%.1f" y="%.2f" width="8" height="%.2f" fill="%s"/>} $bar_x \
+    [expr {12 + $bar_height * (1 - ($step + 1) / 32.0)}] [expr {$bar_height / 32.0 + 0.05}] [drop_color $pct $limit]]
+}
+puts $svg [format {<rect x="%.1f" y="12" width="8" height="%.2f" fill="%s"/>} $bar_x [expr {$bar_height / 32.0}] \
+  [drop_color [expr {$limit * 2}] $limit]]
+foreach pct [list 0 [expr {$limit / 3}] [expr {$limit * 2 / 3}] $limit] {
+  puts $svg [format {<text x="%.1f" y="%.2f" font-size="5">%.1f%%</text>} [expr {$bar_x + 10}] \
+    [expr {12 + $bar_height * (1 - ($pct / $limit * 30 + 0.5) / 32.0) + 1.5}] $pct]
+}
+puts $svg [format {<text x="%.1f" y="%.2f" font-size="5">over</text>} [expr {$bar_x + 10}] [expr {12 + $bar_height / 64.0 + 1.5}]]
+puts $svg [format {<text x="0" y="%.1f" font-size="5">%s</text>} [expr {$picture_height - 3}] \
+  "Squares: drop of the top's cells. Tiles: drop at the tile's pins plus its own. Dots: the rail's bump feed points. Ring: worst point."]
+puts $svg "</svg>"
+close $svg
+puts "Wrote the map picture $::env(IR_IMAGE)"
 
 if {$worst_pct > $limit} {
   fail [format "worst static drop %.3f%% exceeds the limit of %.2f%%" $worst_pct $limit]

@@ -3,6 +3,80 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage
 
+# Grid variant
+# The flow builds the final grid. GRID_VARIANT first builds run top-04's grid again (M7 every 10.8 um, the mesh
+# every 10 um, no halo at the tiles and every M7 strap whole), for the IR map before the grid change.
+set variant $::env(GRID_VARIANT)
+if {$variant ni {first final}} {
+  error "GRID_VARIANT is $variant, not first or final"
+}
+
+# Take out the grid of a routed top
+# The IR maps rebuild the grid of a finished top (GRID_REPLACE), whose signal wires were routed around its own
+# grid. The old shapes on the signal layers are kept with the macros' supply pins, so that the new shapes that
+# they do not cover can be counted after pdngen.
+set replace [expr {[info exists ::env(GRID_REPLACE)] && $::env(GRID_REPLACE)}]
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+proc shape_layers {box} {
+  if {![$box isVia]} {
+    set layer [[$box getTechLayer] getName]
+    return [expr {$layer in $::signal_layers ? [list $layer] : {}}]
+  }
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  set layers {}
+  foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+    if {$layer in $::signal_layers} {
+      lappend layers $layer
+    }
+  }
+  return $layers
+}
+if {$replace} {
+  set old_shapes [dict create]
+  foreach name {VDD VSS} {
+    set net [[block] findNet $name]
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        foreach layer [shape_layers $box] {
+          dict lappend old_shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {[$layer getName] in $signal_layers} {
+          dict lappend old_shapes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach name {bump_first_x bump_first_y bump_count_x bump_count_y} {
+    set property [odb::dbProperty_find [block] $name]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+  }
+  puts "Removed the grid of $::env(STAGE_INPUT) to build the $variant grid"
+}
+
 # Supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -22,7 +96,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # straps' own 5.4 um. On the grid-only database with the M8 and M9 mesh below, the own IR map's worst tile drop
 # fell from 8.0% at twice this pitch to 5.6%, and 3.6 um gave 4.9%; 5.4 um keeps more M7 tracks for the leaf
 # port wires in the channels.
-set m7_pitch 5.4
+set m7_pitch [dict get {first 10.8 final 5.4} $variant]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.43
 
 # Bump array centered on the die
@@ -44,15 +118,15 @@ foreach axis {x y} size [list [microns [$die dx]] [microns [$die dy]]] {
 # after every bump center, so that every bump has three straps of its own net under its 16 um pad. Run top-04's
 # mesh, at twice this pitch, gave each bump one strap and dropped 2.87% on VDD and 3.76% on VSS, most of it
 # spread over the mesh between bumps 100 um apart. A stripe's offset is its first strap's center, counted from
-# the core's corner.
+# the core's corner, a quarter pitch before the bump center.
 set core [[block] getCoreArea]
-set mesh_pitch 5.0
+set mesh_pitch [dict get {first 10.0 final 5.0} $variant]
 set mesh_width 1.6
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
-  -offset [expr {fmod($first(y) - 1.25 - [microns [$core yMin]] + $mesh_pitch, $mesh_pitch)}]
+  -offset [expr {fmod($first(y) - $mesh_pitch / 4 - [microns [$core yMin]] + $mesh_pitch, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
-  -offset [expr {fmod($first(x) - 1.25 - [microns [$core xMin]] + $mesh_pitch, $mesh_pitch)}]
+  -offset [expr {fmod($first(x) - $mesh_pitch / 4 - [microns [$core xMin]] + $mesh_pitch, $mesh_pitch)}]
 
 # Vias
 # The default via arrays break the deck's cut spacing between M6 and M7 and between M8 and M9, so both get an
@@ -69,8 +143,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 1 um short of the tiles: run top-08's grid ran them to 0.1 um from the tiles, in line with 514 of the tiles' M5
 # pins and 42 of their M6 pins, and every one of its 196 router markers lay at a tile's edge. With the halo no
 # pin has a grid shape of its own layer within 1 um (run top-09); the rows end 2 um from the tiles, so no rail is
-# cut.
-define_pdn_grid -name tiles -macro -cells ran_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# cut. The first grid had no halo.
+set halo [expr {$variant eq "final" ? {-halo {1.0 1.0 1.0 1.0}} : {}}]
+define_pdn_grid -name tiles -macro -cells ran_tile -voltage_domains CORE {*}$halo
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
@@ -84,8 +159,9 @@ pdngen
 # Thin the M7 straps where the leaf wires cross the outer tiles
 # The M7 tracks over an outer tile and its inner channel carry the wires of three leaf edges to the die edge.
 # Keeping every GRID_M7_TILE_STEP-th pair of straps there frees the tracks for them. The straps over the inner
-# tiles and the hub column stay whole, and each kept piece of a cut strap still meets the M8 mesh every 5 um.
-set step $::env(GRID_M7_TILE_STEP)
+# tiles and the hub column stay whole, and each kept piece of a cut strap still meets the M8 mesh every 5 um. The
+# first grid kept every strap.
+set step [expr {$variant eq "final" ? $::env(GRID_M7_TILE_STEP) : 1}]
 if {$step > 1} {
   set regions {}
   set die_box [[block] getDieArea]
@@ -196,6 +272,59 @@ if {$step > 1} {
     }
   }
   puts "Cut [llength $cuts] M7 straps over the outer tiles and removed $vias of their vias"
+}
+
+# Count the new shapes on the signal layers that neither the old grid nor a macro pin covers
+# A shape is covered when, on each of its layers, one old shape holds it whole. Each old shape is filed under every
+# 20 um square that it touches.
+if {$replace} {
+  set bin [dbu 20]
+  set index [dict create]
+  dict for {layer boxes} $old_shapes {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+          dict lappend index $layer,$i,$j $box
+        }
+      }
+    }
+  }
+  set shapes 0
+  set outside [dict create]
+  foreach name {VDD VSS} {
+    foreach wire [[[block] findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        set layers [shape_layers $box]
+        if {![llength $layers]} {
+          continue
+        }
+        incr shapes
+        set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+        set covered 0
+        foreach layer $layers {
+          if {![dict exists $index $layer,$key]} {
+            continue
+          }
+          foreach old [dict get $index $layer,$key] {
+            lassign $old x1 y1 x2 y2
+            if {[$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2} {
+              incr covered
+              break
+            }
+          }
+        }
+        if {$covered < [llength $layers]} {
+          dict incr outside [join $layers -]
+        }
+      }
+    }
+  }
+  set count [tcl::mathop::+ 0 {*}[dict values $outside]]
+  puts "Grid shapes on M1 to M7: $shapes, $count of them outside the old grid's shapes and the macros' supply pins"
+  dict for {layers number} $outside {
+    puts "  outside on $layers: $number"
+  }
 }
 
 # Give the mesh layers a resistance

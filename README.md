@@ -60,8 +60,32 @@ of this commit's pin plan and chains to its clock tree and global route.
 | IR drop | 0.5% tile, 1.9% top | tile 0.28%; top 1.35% VDD, 1.73% VSS (top-08, every M7 strap pair) | tile-12, top-08 |
 | Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle, every leaf port returning 2 reads; 113.9 mW at SS: tiles 9.68 to 9.69 mW each, hub cells 21.4 mW, SRAMs 5 x 3 mW (estimate); 130.5 mW at TT | virus-01, `make virus-activity` on the databases of top-08 and tile-09 |
 | IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.35 to 2.55% VDD and 2.28 to 2.42% VSS; hub 3.75% VDD and 3.42% VSS, over the limit, beside the tiles' clock delay buffers (top-08 and tile-09; the tree stage now spreads those buffers, not yet run through) | virus-01, `make ir-map` |
+| IR drop at 1.25 times virus power, before and after the grid change | 3% on each rail, tile and top added | see the table below (run ir-01) | `make ir-map-before`, `make ir-map`, `make ir-map-rebuilt` |
 | DRC, LVS, router | clean | tile: 0 router markers, DRC and LVS pass; top: 196 router markers, 2 LVS shorts, 36 DRC markers (top-08) | tile-12, top-08 |
 | Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.4 ps fast; hold -2.4 ps slow (2 endpoints), -14.2 ps fast (18) | `make flat-timing` on top-08 and tile-09 |
+
+The worst drop per instance at 1.25 times the virus power, VDD / VSS in percent, tile and top added (run ir-01 on
+the databases of runs top-08 and tile-09, not signed off, with the virus bench as it was before its full-rate change,
+96.1 mW at SS against 113.9 mW in run virus-01). The first grid is run top-04's, rebuilt on run top-08's
+database. Run top-08's own grid keeps every M7 strap pair, and the present grid, rebuilt in the same way, leaves out
+every second pair over the outer tiles.
+
+| Instance | First grid | Run top-08's grid | Present grid |
+|---|---|---|---|
+| u_tile0 | 3.644 / 3.109 | 1.846 / 1.908 | 1.989 / 2.137 |
+| u_tile1 | 3.566 / 3.139 | 1.852 / 1.860 | 1.859 / 1.874 |
+| u_tile2 | 3.605 / 3.235 | 1.884 / 1.882 | 1.897 / 1.901 |
+| u_tile3 | 3.550 / 3.240 | 1.902 / 1.892 | 2.052 / 2.115 |
+| u_tile4 | 3.200 / 3.669 | 2.005 / 1.872 | 2.212 / 2.576 |
+| u_tile5 | 3.082 / 3.516 | 1.950 / 1.800 | 1.964 / 1.813 |
+| u_tile6 | 3.186 / 3.548 | 1.958 / 1.820 | 1.967 / 1.840 |
+| u_tile7 | 3.100 / 3.398 | 1.902 / 1.833 | 2.101 / 2.534 |
+| hub | 4.782 / 4.311 | 3.693 / 3.368 | 3.696 / 3.391 |
+
+The mesh went from 10 um to 5 um, with three straps of each net under every bump pad instead of one, and M7 from
+10.8 um to 5.4 um, because the tiles lie between bump columns and drew their current sideways through too little
+metal. The worst point is now in the hub column, at the tiles' clock delay buffers beside the hub ports. The maps
+are in `doc/images/ir_map_before.svg`, `ir_map_after.svg` and `ir_map_rebuilt.svg`.
 
 ## Open
 
@@ -136,7 +160,7 @@ only, `rumur`.
 | `make flat-timing`, `make flat-timing-bad` | flat timing of the top with all eight tiles as logic, at the slow and fast corners in both modes, from the sign-off runs' netlists and SPEFs, and the same on three bad inputs |
 | `make virus-activity` | the top bench's workload run on the final netlists of both levels, the activity of its virus window in `build/virus/virus.vcd` and the window's rates (about 7 minutes with 3 threads) |
 | `make virus-activity-rtl`, `make virus-activity-bad` | the same run on the RTL (about a minute), and on the RTL without parked reads, which must fail |
-| `make ir-map`, `make ir-map-bad` | the worst static drop per tile instance and for the hub at 1.25 times the virus power, tile and top added, on each rail against 3% (`IR_INPUT`, `IR_TILE_INPUT`, `IR_ACTIVITY`, `IR_BUMPS` and `IR_SCALE` name the inputs), and the same with one bump per rail, an activity without cell pins and no activity file, each of which must fail |
+| `make ir-map`, `make ir-map-bad`, `make ir-map-before`, `make ir-map-rebuilt` | the worst static drop per tile instance and for the hub at 1.25 times the virus power, tile and top added, on each rail against 3% (`IR_INPUT`, `IR_TILE_INPUT`, `IR_ACTIVITY`, `IR_BUMPS` and `IR_SCALE` name the inputs), and the same with one bump per rail, an activity without cell pins and no activity file, each of which must fail; `ir-map-before` and `ir-map-rebuilt` build the first or the present grid in place of the finished top's own and run the same map on it. Every map draws a picture of both rails |
 | `make xcheck` | the four-state reset simulation of both levels |
 
 Each stage's output depends on a signature beside it in the build folder (`ran_tile/cts.signature`, for example):
