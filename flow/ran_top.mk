@@ -36,9 +36,14 @@ $(TOP_TARGETS): export TAP_DISTANCE = 25
 $(TOP_TARGETS): export PIN_PLAN = flow/scripts/top_pins.tcl
 $(TOP_TARGETS): export PIN_LENGTH = 0.192
 # Power grid: final, or first for run top-04's grid
+# The channel pin plan leaves M7 over the tiles to the grid, so every strap pair stays.
 $(TOP_TARGETS): export GRID_VARIANT = final
-$(TOP_TARGETS): export GRID_M7_TILE_STEP = 2
-# Leaf pins: the channels' horizontal tracks at the stack edges, the rest on M7 over the tiles
+$(TOP_TARGETS): export GRID_M7_TILE_STEP = 1
+# Leaf pins of the edges that face another tile: channel, on M7 in the channel CHANNEL_PIN_OFFSET from the tile,
+# or die_edge, whose global route did not converge (runs top-10 to top-13)
+$(TOP_TARGETS): export LEAF_PIN_PLAN = channel
+$(TOP_TARGETS): export CHANNEL_PIN_OFFSET = 2.5
+# Die-edge plan: the channels' horizontal tracks at the stack edges, the rest on M7 over the tiles
 $(TOP_TARGETS): export LEAF_ESCAPE_LAYERS = M2 M4 M6
 $(TOP_TARGETS): export LEAF_ESCAPE_LEAVES = 1
 # The global router's cells are 0.57 um wide; each keeps one free M7 track spare
@@ -209,7 +214,7 @@ ran_top-check-scan: $(TOP_BUILD)/stitch.odb $(TOP_CHECK_SCRIPTS)
 
 ran_top-check-floorplan: ran_top-check-pins ran_top-check-scan
 
-# The check must fail on a top with a leaf pin off the die edge, a tile turned the wrong way and a cut chain
+# The check must fail on a top with a leaf pin off the die edge, another out of its channel, a tile turned the wrong way and a cut chain
 ran_top-check-floorplan-bad: $(TOP_BUILD)/stitch.odb $(TOP_CHECK_SCRIPTS) tests/cases/ran_top_bad_floorplan.tcl
 	mkdir -p $(TOP_LOGS)
 	if CHECK_GROUPS="outline macros pins layers scan" CASE=tests/cases/ran_top_bad_floorplan.tcl STAGE_INPUT=$< $(TOP_CHECK_FLOORPLAN) \
@@ -217,6 +222,7 @@ ran_top-check-floorplan-bad: $(TOP_BUILD)/stitch.odb $(TOP_CHECK_SCRIPTS) tests/
 		echo "check_top_floorplan passed a bad floorplan"; exit 1; fi
 	grep "^FAIL" $(TOP_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL pins/leaf/outer:" $(TOP_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL pins/leaf/inner:" $(TOP_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL macro/u_tile2:" $(TOP_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL scan/chain9:" $(TOP_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL scan/coverage:" $(TOP_LOGS)/check_floorplan_bad.log

@@ -23,7 +23,9 @@ $(TOP_ROUTE_TARGETS): private export TILE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 $(TOP_ROUTE_TARGETS): private export TILE_DELAY_BUFFERS = 8
 $(TOP_ROUTE_TARGETS): private export TILE_DELAY_STEP = 10
 $(TOP_ROUTE_TARGETS): private export TILE_DELAY_SPACING = 3
-$(TOP_ROUTE_TARGETS): private export TILE_INNER_OFFSET = 25
+# The die-edge pin plan clocked the inner tiles 25 ps late for their long leaf wires. The channel plan's leaf wires
+# are a few um long, so every tile stays at the hub's mean.
+$(TOP_ROUTE_TARGETS): private export TILE_INNER_OFFSET = 0
 $(TOP_ROUTE_TARGETS): private export HOLD_MARGIN = 5
 $(TOP_ROUTE_TARGETS): private export HOLD_BUFFER_PERCENT = 30
 
@@ -36,10 +38,10 @@ $(TOP_ROUTE_TARGETS): private export CLOCK_MIN_ROUTING_LAYER = M4
 # routes took over 40 minutes at the top (run top-03), so hold is repaired at the tree stage and by the timing ECO.
 $(TOP_ROUTE_TARGETS): private export ROUTE_INCREMENTAL = 1
 $(TOP_ROUTE_TARGETS): private export ROUTE_HOLD_REPAIR = 0
-# M7 over the tiles carries only the straight leaf wires, which the pin plan spreads to each global routing cell's
-# free tracks, so the global router keeps all of M7's capacity. The tiles are routed as cells, since the router
-# would otherwise block the layer above their obstructions.
-$(TOP_ROUTE_TARGETS): private export ROUTE_TOP_LAYER_ADJUSTMENT = 0
+# The tiles are routed as cells, since the router would otherwise block the layer above their obstructions. With
+# the die-edge pin plan M7 over the tiles carried only the straight leaf wires and kept all its capacity
+# (adjustment 0); the channel plan gives M7 the other layers' adjustment.
+$(TOP_ROUTE_TARGETS): private export ROUTE_TOP_LAYER_ADJUSTMENT = 0.25
 $(TOP_ROUTE_TARGETS): private export ROUTE_CELL_MASTERS = ran_tile
 # ASAP7 has no antenna rules
 $(TOP_ROUTE_TARGETS): private export ANTENNA_RULES = 0

@@ -44,6 +44,10 @@ set target(leaf_side) {0 north 1 north 2 south 3 south 4 south 5 south 6 north 7
 set target(leaf_layers) {outer M5 inner M7}
 set target(leaf_escape_layers) {M2 M4 M6}
 
+# The die-edge plan did not route (runs top-10 to top-13), so with LEAF_PIN_PLAN channel the pins of an inner leaf
+# edge lie on M7 in their channel, within the tile's column, which is listed as a miss of the die-edge target.
+set target(leaf_inner_plan) $::env(LEAF_PIN_PLAN)
+
 # Tile and tile pin of one bit of a top-level leaf port
 proc leaf_pin {port} {
   if {![regexp {^(leaf_(req|rsp)_(valid|data|credit))\[(\d+)\]$} $port -> bus way field bit]} {

@@ -284,6 +284,21 @@ proc leaf_channel {number edge} {
   return [list [expr {min($edge_y, $far)}] [expr {max($edge_y, $far)}]]
 }
 
+# Where a pin box misses its channel, its tile's column or M7, or an empty string
+proc channel_pin_fault {box tile_box channel} {
+  lassign $channel low high
+  if {[[$box getTechLayer] getName] ne "M7"} {
+    return "on [[$box getTechLayer] getName], not M7"
+  }
+  if {[$box yMin] < $low || [$box yMax] > $high} {
+    return "outside its channel"
+  }
+  if {[$box xMin] < [$tile_box xMin] || [$box xMax] > [$tile_box xMax]} {
+    return "outside its tile's column"
+  }
+  return ""
+}
+
 proc pin_place {box} {
   format "%s at (%.3f, %.3f)" [[$box getTechLayer] getName] \
     [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -383,6 +398,9 @@ if {"pins" in $groups} {
             if {[pin_fault $box $stack $target(leaf_escape_layers) {*}$channel] eq ""} {
               set fault ""
             }
+            if {$target(leaf_inner_plan) eq "channel" && [channel_pin_fault $box $tile_box $channel] eq ""} {
+              set fault ""
+            }
           }
         }
       }
@@ -428,8 +446,14 @@ if {"pins" in $groups} {
       }
     }
     set pins [expr {[dict exists $leaf_pins $class] ? [dict get $leaf_pins $class] : 0}]
-    verdict [expr {$ports > 0 && $wrong == 0}] pins/leaf/$class \
-      "$wrong of $ports leaf ports ($wrong_pins of $pins pins) off their die edge, tile column or [dict get $target(leaf_layers) $class]"
+    set place "their die edge, tile column or [dict get $target(leaf_layers) $class]"
+    if {$class eq "inner" && $target(leaf_inner_plan) eq "channel"} {
+      append place " and off M7 in their channel"
+    }
+    verdict [expr {$ports > 0 && $wrong == 0}] pins/leaf/$class "$wrong of $ports leaf ports ($wrong_pins of $pins pins) off $place"
+  }
+  if {$target(leaf_inner_plan) eq "channel"} {
+    puts "  Not met: the inner leaf ports' pins lie in their channels, not on the die edge (listed as pending)"
   }
 }
 

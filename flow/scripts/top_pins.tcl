@@ -283,6 +283,10 @@ proc channel_of {tile_box side} {
 # pins of each channel nearest to the stack's outer edge run along the channel instead, to pins on that edge on
 # LEAF_ESCAPE_LAYERS. LEAF_ESCAPE_LEAVES whole leaves of each channel side go that way, which
 # keeps the M7 load over the outer tiles within the budget of the specification's floorplan section.
+if {$::env(LEAF_PIN_PLAN) ni {die_edge channel}} {
+  error "LEAF_PIN_PLAN is $::env(LEAF_PIN_PLAN), not die_edge or channel"
+}
+set channel_edges {}
 set die_edge_count 0
 set over_count 0
 set escape_count 0
@@ -301,6 +305,10 @@ dict for {key pins} $edges {
       place_edge_pin $port $die_side M5 [microns [take_track $tracks($die_side) $die_side $x]]
       incr die_edge_count
     }
+    continue
+  }
+  if {$::env(LEAF_PIN_PLAN) eq "channel"} {
+    lappend channel_edges [list $tile_box $side $pins]
     continue
   }
   if {$stack_edge eq "east"} {
@@ -398,4 +406,27 @@ foreach group [lsort -real -decreasing -index 0 $crossing] {
     incr over_count
   }
 }
-puts "Leaf pins: $die_edge_count on M5 in line with their tiles, $over_count on M7 over the tiles, $escape_count along the channels"
+
+# Leaf pins inside the channels
+# With LEAF_PIN_PLAN channel, a leaf edge that faces another tile gets M7 pins in its channel,
+# CHANNEL_PIN_OFFSET from the tile, each on the free M7 track nearest to its tile pin. The packet-pipeline
+# wiring lands on them from above. The die-edge plan left global route overflow at the tile edges and the stack
+# ends (runs top-10 to top-13), so the flow builds this one.
+set channel_count 0
+set offset [dbu $::env(CHANNEL_PIN_OFFSET)]
+set m7_width [microns [[[ord::get_db_tech] findLayer M7] getWidth]]
+foreach edge $channel_edges {
+  lassign $edge tile_box side pins
+  set y [expr {$side eq "north" ? [$tile_box yMax] + $offset : [$tile_box yMin] - $offset}]
+  set low [expr {$y - [dbu $length]}]
+  set high [expr {$y + [dbu $length]}]
+  set channel_tracks [free_tracks M7 [microns $low] [microns $high]]
+  foreach pin $pins {
+    lassign $pin port x
+    set track [take_track $channel_tracks "channel $y" $x]
+    place_pin -pin_name $port -layer M7 -location [list [microns $track] [microns $y]] \
+      -pin_size [list $m7_width $length] -placed_status
+    incr channel_count
+  }
+}
+puts "Leaf pins: $die_edge_count on M5 in line with their tiles, $over_count on M7 over the tiles, $escape_count along the channels, $channel_count in the channels"
