@@ -428,7 +428,7 @@ if {"pins" in $groups} {
         }
       }
     }
-    puts "  u_tile$number: $wrong of $ports leaf ports off the [dict get $target(leaf_side) $number] edge of its column"
+    puts "  u_tile$number: $wrong of $ports leaf ports off their places (die edge: [dict get $target(leaf_side) $number])"
   }
 
   # Leaf ports whose tile edge lies on their die edge, and those whose pins cross the stack
