@@ -479,8 +479,7 @@ are spread over its eighth of the edge on M5, request data first, then its three
 The leaf registers lie within 75 um of their leaf pins (69.3 um at global placement in run tile-11). Each of a mid
 router's 8 response entries takes data from all four of its leaf ports, on both long edges, so the entries lie
 between the edges and up to a quarter of the strip away from the farthest leaf. The leaf inputs still meet their
-400 ps budget with 61.0 ps to spare at the slow corner (run tile-12), which covers the top's wire from the die
-edge.
+400 ps budget with 61.0 ps to spare at the slow corner (run tile-12).
 The tile routes signals on M1 to M6, and its power pins are its M6 straps. The scan ports are at the hub edge. The
 8 scan chains follow the clock-gate branches (see Test), so chain 0 starts and chain 7 ends near the hub edge and the
 others start and end along the strip.
@@ -494,28 +493,28 @@ east, with 27 um left free at the north end for the host interface. The per-tile
 at each tile's end. The host port and both clocks enter at the north edge of the hub column. The top routes signals
 on M1 to M7. M8 and M9 carry only power, from bumps on a 50 um grid.
 
-Every leaf port has its pin on the die edge. Tiles 0, 1, 6 and 7 bring their leaf ports to the north edge and tiles
-2 to 5 to the south edge. A tile edge that lies on the die edge (the north edge of tiles 0 and 7, the south edge of
-tiles 3 and 4) has its pins on M5, in line with the tile's own pins. Every other leaf wire rises to M7 in its
-channel and runs straight over the tiles to a pin on M7 within 2.6 um of the x position of its tile pin. Only M7
-can carry them, because the tiles own M1 to M6. In each channel, the leaf of each tile edge that lies nearest to the
-stack's outer end runs along the channel on M2, M4 and M6 instead, to pins on the west edge (west stack) or east
-edge (east stack). The pin plan is one script (``flow/scripts/top_pins.tcl``), and *Albatross-RAN integration
-notes* lists the pins by edge.
+A leaf edge of a tile that lies on the die edge (the north edge of tiles 0 and 7, the south edge of tiles 3 and 4)
+has its pins on that edge on M5, in line with the tile's own pins. The other 48 leaf ports face another tile across
+a channel. Their pins lie on M7 in the channel, 2.5 um from the tile (``CHANNEL_PIN_OFFSET``), each on the free M7
+track nearest to its tile pin, and the packet-pipeline wiring lands on them from above. Each leaf port has a buffer
+in the first rows beside its tile pin, so a leaf wire is a few um long. The tile flow still closes the tile's leaf
+inputs 50 ps early (``LEAF_INPUT_MARGIN``), and every tile is clocked at the hub's mean. The pin plan is one script
+(``flow/scripts/top_pins.tcl``), and *Albatross-RAN integration notes* lists the pins by edge.
 
-Each leaf port has a buffer in the first rows beside its tile pin. For a wire that crosses the tiles, the buffer
-stands under the wire's M7 pin, so the wire runs straight from the channel to the die edge and makes its jog of
-up to 2.6 um to the tile pin inside the channel. Without the buffers the global router ran the wires up M7 above
-the tile pins and jogged them along the die edge on M6, which overflowed there (run top-12). The longest leaf
-wire crosses two tiles, about 89 um, and takes about 85 ps of the leaf inputs' 400 ps at the slow corner with its
-buffer. The tile flow therefore closes the tile's leaf inputs 50 ps early (``LEAF_INPUT_MARGIN``), and the top's
-clock tree clocks the four inner tiles, whose leaf wires cross one or two tiles, 25 ps after the hub's registers
-(``TILE_INNER_OFFSET``). Sign-off holds both levels to the specification's 400 ps.
+Die-edge pin plan
+~~~~~~~~~~~~~~~~~
 
-The M7 tracks over the outer tiles set the plan. Three leaf edges of 788 pins each cross an outer tile (its own
-inner edge and both edges of the next tile). The budget of one tile column (180.9 um) is:
+A plan that brings every leaf port to the die edge was built and checked, and is kept in the pin plan script
+(``LEAF_PIN_PLAN`` die_edge). It does not route, so the flow builds the channel plan above, and the die-edge target
+stands as a miss in the pending list. Tiles 0, 1, 6 and 7 brought their leaf ports to the north edge and tiles 2
+to 5 to the south edge. Every leaf wire of an inner edge rose to M7 in its channel and ran straight over the tiles
+to an M7 pin within 2.6 um of the x position of its tile pin, and in each channel the leaf nearest to the stack's
+outer end ran along the channel on M2, M4 and M6 to the side edge. The longest leaf wire crossed two tiles, about
+89 um, and took about 85 ps of the leaf inputs' 400 ps at the slow corner with its buffer, so the inner tiles were
+clocked 25 ps after the hub (``TILE_INNER_OFFSET``). The M7 tracks over the outer tiles set that plan. Three leaf
+edges of 788 pins each cross an outer tile, and the budget of one tile column (180.9 um) was:
 
-.. table:: M7 budget over an outer tile
+.. table:: M7 budget over an outer tile, die-edge plan
 
    ===================================================== ========= ==============================================
    Item                                                  Tracks    Note
@@ -528,12 +527,11 @@ inner edge and both edges of the next tile). The budget of one tile column (180.
    leaf wires over the outer tile                        1,773     3 x (788 - 197), 73% of the free tracks
    ===================================================== ========= ==============================================
 
-The leaf pins of each tile edge are 197 to a leaf and lie on a quarter of the edge, so where three edges overlap
-they put 13 wires per um over an outer tile against 13.5 free tracks per um. The pin plan fills each global routing cell
-(0.57 um) up to its free tracks before it moves a pin to the next one. With the straps every 5.4 um, 11.5 tracks
-per um are free, and the plan moved pins up to 168 um from their tiles. The straps over the inner tiles and the
-hub column stay every 5.4 um. The global router blocks the layer above a hardened block's top obstruction when that
-is the top routing layer, so the routing stages route the tiles as cells (M1 to M6 blocked).
+The global route of that plan ended with 1,131 overflows after 50 congestion iterations (run top-12, 1,201 in run
+top-13). Of 1,168 left on run top-13's guides, 572 lay at the tile edges, where the tile pins lie in the router's
+cell row inside the tile, 343 at the stacks' outer ends, where 394 escaping wires met about 400 router tracks, and
+183 at the ends of the hub column. Spreading the pins over the free quarter of the edge or keeping one more spare
+track per router cell made it worse.
 
 Power and IR drop
 -----------------
@@ -596,8 +594,9 @@ therefore stops after the first 8 responses until the tiles have delivered their
 The top's grid has changed once since the first routed top. The first grid (run top-04) had M7 straps every
 10.8 um and the M8 and M9 mesh every 10 um, which put one strap of each net under a bump pad. The final grid has M7
 every 5.4 um and the mesh every 5 um, with three straps of each net under every pad. It also stops the hub's and
-channels' M5 and M6 straps 1 um short of the tiles and leaves out every second M7 strap pair over the outer tiles,
-where the leaf wires cross. The grid stage builds the final grid, and ``GRID_VARIANT=first`` makes it build the
+channels' M5 and M6 straps 1 um short of the tiles. With the die-edge pin plan it left out every second M7 strap
+pair over the outer tiles, where the leaf wires crossed (``GRID_M7_TILE_STEP`` 2); the channel plan keeps every
+pair. The grid stage builds the final grid, and ``GRID_VARIANT=first`` makes it build the
 first one again.
 
 ``make ir-map`` maps the finished top with its own grid. ``make ir-map-before`` takes the finished top, removes its
