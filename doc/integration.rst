@@ -13,44 +13,36 @@ to south and are mirrored (MY), so that their hub ports face the hub. Tiles 4 to
 to north. Tiles in a stack are between 9.71 and 9.90 um apart. The host port, both clocks, both resets and the scan
 ports are at the north edge of the hub column.
 
-Every leaf port has its pins on the die edge, on the edge nearest to its tile's half of the stack. The leaf wires
-cross the tiles on M7, which ``ran_top`` owns over the whole die, so you reach every leaf pin from outside the block.
+The leaf ports of a tile edge that lies on the die edge (the north edge of tiles 0 and 7, the south edge of tiles 3
+and 4) have their pins on that die edge on M5, each at the x position of the tile's own pin. The other 48 leaf
+ports face another tile across a channel, and their pins lie on M7 inside the channel, 2.5 um from the tile's edge,
+each within a few tracks of its tile pin. You land the packet-pipeline wiring on them from above. ``ran_top`` uses
+M7 over the whole die, and M8 and M9 carry its power mesh, so a wire to a channel pin must come down through the
+mesh from a layer above M9 or be routed inside ``ran_top``; see *Known limitations*.
 
-* A tile edge that lies on the die edge (the north edge of tiles 0 and 7, the south edge of tiles 3 and 4) has its
-  four leaves on M5, each pin at the x position of the tile's own pin.
-* The other leaves of tiles 0, 1, 6 and 7 have M7 pins on the north edge, and those of tiles 2 to 5 on the south
-  edge. Each pin lies within 2.6 um of the x position of its tile pin, so the leaves of the three tile edges that
-  cross one outer tile are interleaved on that edge.
-* In each channel, the leaf of each tile edge that lies nearest to the stack's outer end leaves along the channel
-  instead, to pins on M2, M4 and M6 on the west edge (west stack) or the east edge (east stack), in line with the
-  channel. These are 12 whole leaves, 2,364 pins.
+.. table:: Leaf pins by tile and edge (pins stage of the channel plan, run top-14)
 
-.. table:: Leaf pins by tile and edge (pins stage of run top-10)
-
-   ====== ====== ========== =============================== ==============================
-   Tile   Edge   Layers     Span (um, along the edge)       Leaves
-   ====== ====== ========== =============================== ==============================
-   0      north  M5         0.6 to 180.3                    0, 1, 4, 5
-   0      north  M7         46.4 to 180.8                   2, 3, 6
-   0      west   M2, M4, M6 138.7 to 142.0                  7
-   1      north  M7         46.0 to 180.3                   8, 9, 10, 11, 12, 14
-   1      west   M2, M4, M6 92.7 to 136.2                   13, 15
-   2      south  M7         46.0 to 180.3                   16, 17, 18, 19, 20, 22
-   2      west   M2, M4, M6 46.8 to 90.1                    21, 23
-   3      south  M5         0.6 to 180.3                    26, 27, 30, 31
-   3      south  M7         46.4 to 180.8                   24, 25, 28
-   3      west   M2, M4, M6 40.9 to 44.2                    29
-   4      south  M5         251.7 to 431.3                  34, 35, 38, 39
-   4      south  M7         251.7 to 386.1                  32, 33, 36
-   4      east   M2, M4, M6 40.9 to 44.2                    37
-   5      south  M7         251.6 to 386.5                  40, 41, 42, 43, 44, 46
-   5      east   M2, M4, M6 46.8 to 90.1                    45, 47
-   6      north  M7         251.7 to 386.3                  48, 49, 50, 51, 52, 54
-   6      east   M2, M4, M6 92.7 to 136.2                   53, 55
-   7      north  M5         251.7 to 431.3                  56, 57, 60, 61
-   7      north  M7         251.6 to 386.5                  58, 59, 62
-   7      east   M2, M4, M6 138.7 to 142.0                  63
-   ====== ====== ========== =============================== ==============================
+   ====== ====== ======================= ================ ==============
+   Tile   Edge   Pins                    Span along x     Leaves
+                                         (um)
+   ====== ====== ======================= ================ ==============
+   0      north  M5, die edge            0.6 to 180.3     0, 1, 4, 5
+   0      south  M7, y = 139.8 um        0.6 to 180.3     2, 3, 6, 7
+   1      north  M7, y = 135.1 um        0.6 to 180.3     8, 9, 12, 13
+   1      south  M7, y = 93.9 um         0.6 to 180.3     10, 11, 14, 15
+   2      north  M7, y = 89.0 um         0.6 to 180.3     16, 17, 20, 21
+   2      south  M7, y = 47.8 um         0.6 to 180.3     18, 19, 22, 23
+   3      north  M7, y = 43.1 um         0.6 to 180.3     24, 25, 28, 29
+   3      south  M5, die edge            0.6 to 180.3     26, 27, 30, 31
+   4      north  M7, y = 43.1 um         251.6 to 431.3   32, 33, 36, 37
+   4      south  M5, die edge            251.7 to 431.4   34, 35, 38, 39
+   5      north  M7, y = 89.0 um         251.6 to 431.3   40, 41, 44, 45
+   5      south  M7, y = 47.8 um         251.6 to 431.3   42, 43, 46, 47
+   6      north  M7, y = 135.1 um        251.6 to 431.3   48, 49, 52, 53
+   6      south  M7, y = 93.9 um         251.6 to 431.3   50, 51, 54, 55
+   7      north  M5, die edge            251.7 to 431.4   56, 57, 60, 61
+   7      south  M7, y = 139.8 um        251.6 to 431.3   58, 59, 62, 63
+   ====== ====== ======================= ================ ==============
 
 Leaf *n* is leaf *n* mod 8 of tile *n* / 8. The exact pin of every bit is in the top's hand-off LEF and its
 database, written by the pin plan script ``flow/scripts/top_pins.tcl``.
@@ -68,11 +60,10 @@ Port timing
 -----------
 
 The specification's port budgets are 625 ps on the host port and 400 ps on the leaf ports, input and output, counted
-from the mean clock arrival at the port registers. Every port has a buffer. A leaf port's buffer stands in the
-rows beside its tile pin, so a leaf wire runs from the die edge to the channel, up to about 89 um of M7, and takes
-up to about 85 ps of the leaf inputs' budget at the slow corner with its buffer. The tile is closed with its leaf
-inputs 50 ps early for that reason, and the registers of the inner tiles (1, 2, 5 and 6) are clocked 25 ps after
-the hub's. The constraints assume a BUFx4 driver and a 5 fF load on each port.
+from the mean clock arrival at the port registers. Every tile is clocked at the hub's mean. Every port has a
+buffer, and a leaf port's buffer stands in the rows beside its tile pin, a few um from its channel or die-edge pin.
+The tile is closed with its leaf inputs 50 ps early, which leaves that much of the budget to the wire outside.
+The constraints assume a BUFx4 driver and a 5 fF load on each port.
 
 Hand-off views
 --------------
@@ -175,7 +166,17 @@ Power
 Power enters from bumps on a 50 um grid over the die, VDD and VSS alternating in both directions, on M9. The bump
 feed points used for the drop analysis are in the top's sign-off configuration and follow the power grid script.
 M8 and M9 carry only power, and the top routes signals on M1 to M7. The top's grid has VDD and VSS straps on M7
-every 5.4 um, every second pair of them left out over the outer tiles and their inner channels, where the leaf
-wires need the tracks. The M7 straps join the tiles' M6 straps. An M8 and M9 mesh of 1.6 um straps every 5 um is
+every 5.4 um over the whole die. The M7 straps join the tiles' M6 straps. An M8 and M9 mesh of 1.6 um straps every 5 um is
 laid so that three straps of a bump's own net run under each 16 um bump pad. A package or chip grid above M9 lands
 on those straps.
+
+Known limitations
+-----------------
+
+* 48 of the 64 leaf ports end on M7 pins inside the channels, not on the die edge. A plan with every leaf pin on the
+  die edge was built and did not route (see the specification's Floorplan section), so the packet-pipeline wiring
+  must reach the channel pins through the top's M8 and M9 mesh or be routed by ``ran_top``'s own flow.
+* The SRAMs are the kit's abstract models. Their power is counted as 3 mW each, an estimate, and their timing and
+  BIST results rest on the behavioral models.
+* The state of sign-off at the release commit, with each open item and its figure, is in the README and in
+  ``signoff/pending``.
