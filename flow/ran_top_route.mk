@@ -38,11 +38,13 @@ $(TOP_ROUTE_TARGETS): private export CLOCK_MIN_ROUTING_LAYER = M4
 # routes took over 40 minutes at the top (run top-03), so hold is repaired at the tree stage and by the timing ECO.
 $(TOP_ROUTE_TARGETS): private export ROUTE_INCREMENTAL = 1
 $(TOP_ROUTE_TARGETS): private export ROUTE_HOLD_REPAIR = 0
-# The tiles are routed as cells, since the router would otherwise block the layer above their obstructions. With
-# the die-edge pin plan M7 over the tiles carried only the straight leaf wires and kept all its capacity
-# (adjustment 0); the channel plan gives M7 the other layers' adjustment.
+# The die-edge pin plan routed the tiles as cells (ROUTE_CELL_MASTERS ran_tile), since the router blocks the layer
+# above a block's obstructions and its leaf wires needed M7 over the tiles, and gave M7 all its capacity. As a cell,
+# a tile's edge pins lie in router cells that the tile blocks: on the channel plan's placed top that left 278
+# overflows after 50 iterations at the north edges of tiles 0 and 7, against none after 5 iterations with the tiles
+# as blocks. The channel plan needs no M7 over the tiles, so they stay blocks.
 $(TOP_ROUTE_TARGETS): private export ROUTE_TOP_LAYER_ADJUSTMENT = 0.25
-$(TOP_ROUTE_TARGETS): private export ROUTE_CELL_MASTERS = ran_tile
+$(TOP_ROUTE_TARGETS): private export ROUTE_CELL_MASTERS =
 # ASAP7 has no antenna rules
 $(TOP_ROUTE_TARGETS): private export ANTENNA_RULES = 0
 # The router's default is 64 iterations. A run can stop it earlier (TOP_DROUTE_END_ITER, counted from 0): its first
