@@ -10,11 +10,10 @@ set ::clock_tree_built 1
 read_constraints
 file mkdir $::env(ROUTE_REPORTS)
 
-# Route the blocks of ROUTE_CELL_MASTERS as cells
+# Route the hardened blocks as cells
 # The global router blocks the layer above a block's top obstruction when that is the top routing layer, which
-# leaves no M7 over the tiles for wires that must cross them. As an ordinary cell a tile blocks only its own
-# shapes (M1 to M6), but its edge pins then lie in router cells that it blocks. Detailed placement and the later
-# stages see it as a block again.
+# would leave no M7 over the tiles for the leaf wires. As an ordinary cell a tile blocks only its own shapes
+# (M1 to M6). Detailed placement and the later stages see it as a block again.
 set_master_type CORE
 
 # Route globally
