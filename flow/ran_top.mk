@@ -51,8 +51,10 @@ $(TOP_TARGETS): export LEAF_GCELL = 0.57
 $(TOP_TARGETS): export LEAF_GCELL_SPARE = 1
 $(TOP_TARGETS): export LEAF_ESCAPE_CLEARANCE = 0.3
 # Leaf port buffers in the first rows beside their tile pins, under the die pin where the wire crosses the tiles
-$(TOP_TARGETS): export LEAF_BUFFER_INSET = 2.2
-$(TOP_TARGETS): export LEAF_CROSSING_LAYER = M7
+# They are private to the top's global placement, since its script is the tile's too, and a tile stage that make
+# builds on the way to a top target would otherwise read them into its signature and build again.
+$(TOP_BUILD)/global_place.odb $(TOP_BUILD)/global_place.signature: private export LEAF_BUFFER_INSET = 2.2
+$(TOP_BUILD)/global_place.odb $(TOP_BUILD)/global_place.signature: private export LEAF_CROSSING_LAYER = M7
 $(TOP_TARGETS): export BUMP_PITCH = 50
 $(TOP_TARGETS): export BUMP_PAD = 16
 $(TOP_TARGETS): export SCAN_FLOP_MAP = DFFHQN SDFH
