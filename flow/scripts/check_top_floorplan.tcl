@@ -284,14 +284,18 @@ proc leaf_channel {number edge} {
   return [list [expr {min($edge_y, $far)}] [expr {max($edge_y, $far)}]]
 }
 
-# Where a pin box misses its channel, its tile's column or M7, or an empty string
-proc channel_pin_fault {box tile_box channel} {
-  lassign $channel low high
+# Where a pin box misses its place in the channel, its tile's column or M7, or an empty string
+# The pin's center must lie CHANNEL_PIN_OFFSET from its own tile's edge, within a pin length.
+proc channel_pin_fault {box tile_box tile_edge} {
   if {[[$box getTechLayer] getName] ne "M7"} {
     return "on [[$box getTechLayer] getName], not M7"
   }
-  if {[$box yMin] < $low || [$box yMax] > $high} {
-    return "outside its channel"
+  set offset [dbu $::env(CHANNEL_PIN_OFFSET)]
+  set place [expr {$tile_edge eq "north" ? [$tile_box yMax] + $offset : [$tile_box yMin] - $offset}]
+  set center [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($center - $place) > [dbu $::env(PIN_LENGTH)]} {
+    return [format "%.3f um from its tile's $tile_edge edge, not %g" \
+      [microns [expr {abs($center - ($tile_edge eq "north" ? [$tile_box yMax] : [$tile_box yMin]))}]] $::env(CHANNEL_PIN_OFFSET)]
   }
   if {[$box xMin] < [$tile_box xMin] || [$box xMax] > [$tile_box xMax]} {
     return "outside its tile's column"
@@ -398,7 +402,7 @@ if {"pins" in $groups} {
             if {[pin_fault $box $stack $target(leaf_escape_layers) {*}$channel] eq ""} {
               set fault ""
             }
-            if {$target(leaf_inner_plan) eq "channel" && [channel_pin_fault $box $tile_box $channel] eq ""} {
+            if {$target(leaf_inner_plan) eq "channel" && [channel_pin_fault $box $tile_box $tile_edge] eq ""} {
               set fault ""
             }
           }
@@ -448,7 +452,7 @@ if {"pins" in $groups} {
     set pins [expr {[dict exists $leaf_pins $class] ? [dict get $leaf_pins $class] : 0}]
     set place "their die edge, tile column or [dict get $target(leaf_layers) $class]"
     if {$class eq "inner" && $target(leaf_inner_plan) eq "channel"} {
-      append place " and off M7 in their channel"
+      append place " and off M7 $::env(CHANNEL_PIN_OFFSET) um from their tile in its channel"
     }
     verdict [expr {$ports > 0 && $wrong == 0}] pins/leaf/$class "$wrong of $ports leaf ports ($wrong_pins of $pins pins) off $place"
   }

@@ -12,7 +12,7 @@ foreach pin [$bterm getBPins] {
 }
 place_pin -pin_name {leaf_req_valid[0]} -layer $layer -location [list $x $y] -pin_size $size -placed_status
 
-# Move tile 0's first M7 leaf valid pin to the middle of the tile, out of its channel and off the die edge
+# Move tile 0's first M7 leaf valid pin across its channel, next to the tile below
 set moved ""
 for {set bit 0} {$bit < 8 && $moved eq ""} {incr bit} {
   set bterm [[ord::get_db_block] findBTerm "leaf_req_valid\[$bit\]"]
@@ -24,15 +24,15 @@ for {set bit 0} {$bit < 8 && $moved eq ""} {incr bit} {
 if {$moved eq ""} {
   error "tile 0 has no leaf valid pin on M7"
 }
-set tile_box [[[ord::get_db_block] findInst u_tile0] getBBox]
+set below [[[ord::get_db_block] findInst u_tile1] getBBox]
 set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-set y [ord::dbu_to_microns [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]]
+set y [expr {[ord::dbu_to_microns [$below yMax]] + 0.3}]
 set size [list [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
 foreach pin [$bterm getBPins] {
   odb::dbBPin_destroy $pin
 }
 place_pin -pin_name $moved -layer M7 -location [list $x $y] -pin_size $size -placed_status
-puts "Moved $moved into the middle of u_tile0"
+puts "Moved $moved across its channel, 0.3 um from u_tile1"
 
 # Turn tile 2 the way of the east stack, on the same outline
 set tile [[ord::get_db_block] findInst u_tile2]
