@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through
 it. A second reading of the plan added cases 16 to 20. Cases 23 to 27 come from reading two later changes, the
-scan order and the leaf pin plan, against the requirements, with their trial runs. Each row gives the failing case, its severity, the fix that
+scan order and the leaf pin plan, against the requirements, with their trial runs, cases 28 to 30 from reading the
+leaf port buffers, and cases 31 and 32 from reading the return to channel pins. Each row gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Run names are those of the testbench runs
 (``tile:`` for the tile bench, ``top:`` for the top bench), the protocol models (*Protocol models*) or the
 project's own scripts and flow runs.
@@ -86,9 +87,9 @@ project's own scripts and flow runs.
      - ``tile: reset``; ``top: core_reset``; ``top: reset_cases`` (leaves reset with the tiles)
    * - 11
      - 48 of the 64 leaf ports face another tile across a 10 um channel and cannot reach the die edge.
-     - serious, integration
-     - Fixed as case 21 says: the leaf wires cross the tiles on M7.
-     - the top's floorplan check (``pins/leaf``, in CI); runs top-10 and top-11; channel-width script
+     - serious, integration, open
+     - Open. The fix of case 21 was built and did not route, so the pins stay in the channels (case 31).
+     - the top's floorplan check (``pins/leaf``, in CI); runs top-10 to top-14; channel-width script
    * - 12
      - An early response with error status reaches the host with good status.
      - minor
@@ -143,12 +144,13 @@ project's own scripts and flow runs.
      - ``tile: credits``; ``tile: reset``; ``top: reset_cases`` (exactly 8 credits per tile); message model
    * - 21
      - The leaf ports between tiles end inside the channels, so the packet-pipeline wiring fails at chip integration.
-     - serious, integration
-     - Every leaf port has its pins on the die edge. The wires cross the tiles on M7 to the north and south edges,
-       and one leaf of each channel side leaves along its channel to the stack's outer edge. Every second M7 strap
-       pair is left out over the outer tiles, which frees the tracks (see the specification's Floorplan section).
-     - the top's floorplan check (``pins/leaf``, in CI); runs top-10 (three pin plans, the first two failed) and
-       top-11 (the plan to global route)
+     - serious, integration, open
+     - Open. A plan with every leaf pin on the die edge was built: the wires crossed the tiles on M7, one leaf of
+       each channel side left along its channel, and every second M7 strap pair was left out over the outer tiles.
+       Its global route did not converge (1,131 overflows after 50 iterations in run top-12), so the flow keeps the
+       channel pins (``LEAF_PIN_PLAN`` channel), and the miss is listed in ``signoff/pending``.
+     - runs top-10 (three pin plans), top-11, top-12 and top-13 (die-edge plan to global route); run top-14 (channel
+       plan); the floorplan check's ``pins/leaf`` items and its line on the die-edge target
    * - 22
      - The power virus interleaved broadcasts and responses, so both ran at half rate and IR sign-off could pass on
        too little current.
@@ -189,36 +191,54 @@ project's own scripts and flow runs.
        buffer at the die edge, whose wires left their M7 tracks and overflowed M7 over the outer tiles (1,779 of
        the 1,793 nets there before congestion iterations). Twelve leaf ports were split between two die edges.
      - serious
-     - The stitch stage buffers only the scan inputs. Whole leaves leave along the channels.
+     - The stitch stage buffers only the scan inputs. Whole leaves leave along the channels (die-edge plan only,
+       not built since case 31).
      - run top-11
    * - 27
      - Reading the leaf pin plan, the grid left every second M7 strap pair out over the outer tiles, and the IR drop
        was not run on it. The own map at a uniform input activity of 0.5 rose from 6.80% to 9.80% (u_tile4's VSS).
-     - serious, open
-     - Open. The drop at 1.25 times the virus power must be run on the routed top with the new grid.
-     - own IR map on run top-10's placed top; listed in ``signoff/pending``
+     - serious
+     - The channel plan keeps every M7 strap pair (``GRID_M7_TILE_STEP`` 1), so the thinned grid is not built.
+       Run ir-01 mapped it on run top-08's routed top at 1.25 times the virus power (3.70% on the hub's VDD against
+       3.69% with every pair).
+     - run ir-01; the own IR map of run top-14
 
    * - 28
      - Reading the leaf port buffers and the inner tiles' clock offset, the leaf input budget does not close: the
        worst wire and its buffer take 83.9 ps against the tile's 50 ps early close and the 25 ps offset, and the
        delay chain stops within 10 ps of its target, so u_tile2 is clocked only 18.6 ps after the hub's mean.
-     - serious, open
-     - Open. Size the split from the 83.9 ps with repair headroom, through ``LEAF_INPUT_MARGIN`` or a larger offset
-       reached in finer steps.
-     - run top-13 (leaf input setup -3.8 ps after the tree)
+     - serious
+     - With the channel plan a leaf wire is a few um long and its buffer stands beside the tile pin, so the tile's
+       50 ps early close covers the port driver and the buffer, and every tile is clocked at the hub's mean.
+     - run top-13 (leaf input setup -3.8 ps after the tree, die-edge plan); run top-14 (channel plan)
    * - 29
      - Reading the same change, the inner tiles' port registers can lie up to about 67 ps from the hub's mean
        (u_tile6 at +36.3 ps and the tile's own 31.1 ps), beyond sign-off's port-skew limit of 5% of the period,
        and the top's sign-off configuration lists no offset case for them.
-     - serious, open
-     - Open. List the inner tiles under the sign-off command's offset case with the reason, and check the clocks
-       on the tree's database.
-     - run top-13's tree; not yet checked by sign-off
+     - serious
+     - The channel plan clocks every tile at the hub's mean (``TILE_INNER_OFFSET`` 0), so no offset case is needed.
+     - the sign-off command's port-register skew check on run top-14
    * - 30
      - Reading the same change, the longer delay chains of the inner tiles stand in the hub column's first sites,
        where the IR map already reads 3.75%, and the 12,608 port buffers switch under the virus; neither power nor
        IR has run on the new top. The offset also moves the tile-to-tile scan hops 11.0 to 14.3 ps later at the
        fast corner, and shift-mode hold has not run on the new top.
-     - serious, open
-     - Open. Run the virus, the IR map and flat shift-mode timing on the routed top.
-     - runs top-12 and top-13 (trees only)
+     - serious
+     - The channel plan drops the offset and its longer chains. The virus, the IR map and flat timing in both
+       modes run in ``make signoff`` on the routed top.
+     - run top-14's ``make signoff`` steps (virus activity, IR map, flat timing)
+   * - 31
+     - Reading the return to channel pins, the 48 leaf ports that face another tile end on M7 in their channels
+       (9,456 pins), and the pin rows at y = 135.1, 139.8, 43.1 and 47.8 um lie under 1.6 um M8 straps, the others
+       in 0.9 um gaps between them. With M7 used by the top and M8 and M9 kept for power, chip integration cannot
+       reach those pins, which is case 11 again.
+     - serious, integration, open
+     - Open. The die-edge plan of case 21 is the fix and did not route. The miss is listed with its figures in
+       ``signoff/pending`` and in the integration notes' known limitations.
+     - the floorplan check's line on the die-edge target; run top-14
+   * - 32
+     - Reading the same change, the final grid's M8 and M9 straps are 1.6 um wide with 0.9 um between VDD and VSS,
+       under the 1.0 um spacing that the tech LEF gives a wire that wide beside a parallel run of 1.8 um or more.
+     - moderate, open
+     - Open. The sign-off DRC deck decides it on the routed top.
+     - the sign-off command's DRC of run top-14

@@ -16,9 +16,8 @@ ports are at the north edge of the hub column.
 The leaf ports of a tile edge that lies on the die edge (the north edge of tiles 0 and 7, the south edge of tiles 3
 and 4) have their pins on that die edge on M5, each at the x position of the tile's own pin. The other 48 leaf
 ports face another tile across a channel, and their pins lie on M7 inside the channel, 2.5 um from the tile's edge,
-each within a few tracks of its tile pin. You land the packet-pipeline wiring on them from above. ``ran_top`` uses
-M7 over the whole die, and M8 and M9 carry its power mesh, so a wire to a channel pin must come down through the
-mesh from a layer above M9 or be routed inside ``ran_top``; see *Known limitations*.
+each within a few tracks of its tile pin. ``ran_top`` uses M7 over the whole die and M8 and M9 carry its power
+mesh, so under the specification's layer rules you cannot reach these pins; see *Known limitations*.
 
 .. table:: Leaf pins by tile and edge (pins stage of the channel plan, run top-14)
 
@@ -62,7 +61,8 @@ Port timing
 The specification's port budgets are 625 ps on the host port and 400 ps on the leaf ports, input and output, counted
 from the mean clock arrival at the port registers. Every tile is clocked at the hub's mean. Every port has a
 buffer, and a leaf port's buffer stands in the rows beside its tile pin, a few um from its channel or die-edge pin.
-The tile is closed with its leaf inputs 50 ps early, which leaves that much of the budget to the wire outside.
+The budgets apply at ``ran_top``'s pins. The tile is closed with its leaf inputs 50 ps early, which covers the
+top's port buffer and its short wire.
 The constraints assume a BUFx4 driver and a 5 fF load on each port.
 
 Hand-off views
@@ -173,9 +173,11 @@ on those straps.
 Known limitations
 -----------------
 
-* 48 of the 64 leaf ports end on M7 pins inside the channels, not on the die edge. A plan with every leaf pin on the
-  die edge was built and did not route (see the specification's Floorplan section), so the packet-pipeline wiring
-  must reach the channel pins through the top's M8 and M9 mesh or be routed by ``ran_top``'s own flow.
+* 48 of the 64 leaf ports (9,456 pins) end on M7 pins inside the channels, not on the die edge, and the pin rows
+  at y = 135.1, 139.8, 43.1 and 47.8 um lie under M8 power straps. No layer that the specification gives to signals
+  reaches them from outside the block, so the block cannot be connected to the packet pipelines as handed over.
+  A plan with every leaf pin on the die edge was built and did not route (see the specification's Floorplan
+  section). Either that plan or a change of the layer rules, such as signal gaps in the M8 mesh, is needed.
 * The SRAMs are the kit's abstract models. Their power is counted as 3 mW each, an estimate, and their timing and
   BIST results rest on the behavioral models.
 * The state of sign-off at the release commit, with each open item and its figure, is in the README and in
