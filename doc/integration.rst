@@ -65,6 +65,29 @@ The budgets apply at ``ran_top``'s pins. The tile is closed with its leaf inputs
 top's port buffer and its short wire.
 The constraints assume a BUFx4 driver and a 5 fF load on each port.
 
+Scan
+----
+
+``ran_top`` has 13 scan chains of ``SDFH`` flip-flops, each in one clock domain. To shift, run ``core_clk`` and
+``host_clk`` at 100 MHz with ``scan_en`` high and both resets deasserted, drive ``scan_in[n]`` and sample
+``scan_out[n]``. Each chain shifts one bit per clock edge of its own domain.
+
+.. table:: Scan chains (stitch stage of run top-14)
+
+   ======== ============ =========================================================== ===========
+   Chain    Clock        Path                                                        Flip-flops
+   ======== ============ =========================================================== ===========
+   0 to 7   core_clk     chain *n* of tiles 0 to 7 in series, 722 or 723 per tile   5,776 to
+                                                                                     5,784
+   8 to 11  core_clk     the hub's core domain                                       1,740 to
+                                                                                     1,741
+   12       host_clk     the hub's host domain                                       1,159
+   ======== ============ =========================================================== ===========
+
+All scan ports are at the north edge of the hub column on M5. Chains 0 to 7 enter tile 0 at the north end of the
+west stack and leave tile 7 at the north end of the east stack. ``make scan`` shifts a pattern through every chain
+of the final netlists and is the reference for the expected lengths.
+
 Hand-off views
 --------------
 
@@ -169,6 +192,23 @@ M8 and M9 carry only power, and the top routes signals on M1 to M7. The top's gr
 every 5.4 um over the whole die. The M7 straps join the tiles' M6 straps. An M8 and M9 mesh of 1.6 um straps every 5 um is
 laid so that three straps of a bump's own net run under each 16 um bump pad. A package or chip grid above M9 lands
 on those straps.
+
+The tiles' supply pins are their M6 straps, which the top's M7 straps join. A tile routes signals on M1 to M6 and
+the top on M1 to M7. The hand-off LEF of each level blocks every layer that the level uses over its whole
+outline. The top's grid keeps 1 um clear of the tiles on M5 and M6, and the top's rows stop 2 um from every
+macro.
+
+.. table:: Supply current at the power virus (run top-14)
+
+   ======== ================ ================== ================
+   Rail     Power            Voltage            Current
+   ======== ================ ================== ================
+   VDD, SS  VIRUS_SS_MW      0.63 V             VIRUS_SS_MA
+   VDD, TT  VIRUS_TT_MW      0.70 V             VIRUS_TT_MA
+   ======== ================ ================== ================
+
+The same current returns on VSS. At 1.25 times these figures the own IR map holds each rail to the drop given in
+the README.
 
 Known limitations
 -----------------

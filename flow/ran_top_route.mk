@@ -59,9 +59,10 @@ $(TOP_ROUTE_TARGETS): private export DROUTE_END_ITER = $(TOP_DROUTE_END_ITER)
 # markers only from 196, all at the tiles' edges where the top's grid blocks their pins, to 187, and iteration 14
 # stopped the command with DRT-1231 (a pin without access point) before the database was written.
 TOP_ECO_DROUTE_END_ITER ?= 5
-# Hold repair may add buffers up to 10% of the instances. With 5% the ECO of run top-14 stopped at 2,361 buffers
-# (RSZ-0060) with 9,698 endpoints under the 20 ps margin and its total from -6,752 ps down to -319 ps.
-$(TOP_ROUTE_TARGETS): private export ECO_HOLD_BUFFER_PERCENT = 10
+# Hold repair may add buffers up to 5% of the instances. In run top-14 it found 9,698 endpoints under the 20 ps
+# margin and stopped at that limit (RSZ-0060) with 2,361 buffers and its total from -6,752 ps at -319 ps; with 10%
+# it stopped at 4,722 buffers and -317 ps, so the limit is not what leaves the rest.
+$(TOP_ROUTE_TARGETS): private export ECO_HOLD_BUFFER_PERCENT = 5
 
 # Margins of both ECOs: slew in percent of the limit, setup and hold in ps
 $(TOP_ROUTE_TARGETS): private export ECO_SLEW_MARGIN = 10

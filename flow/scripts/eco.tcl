@@ -56,7 +56,14 @@ set hold_options {}
 if {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)]} {
   lappend hold_options -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$hold_options
+# A repair that reaches its buffer limit (RSZ-0060) keeps the buffers it placed, so that the stage goes on and
+# sign-off reports the hold that is left.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$hold_options} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "repair_timing -hold stopped at its buffer limit: $message"
+}
 puts "repair_timing -hold: [elapsed $start]"
 report_corner_slacks repaired
 report_check_types -max_slew -violators
