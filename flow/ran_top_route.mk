@@ -129,8 +129,11 @@ $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BU
 	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef)
 $(TOP_BUILD)/eco_vt.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco_vt.tcl
 
-# The finish reads the timing ECO's database (TOP_ECO=1, the default) or the routing stage's (TOP_ECO=0)
-TOP_ECO ?= 1
+# The finish reads the timing ECO's database (TOP_ECO=1) or the routing stage's (TOP_ECO=0, the default)
+# In run top-14 the ECO's detailed router stopped with DRT-1231 in its third iteration, on a pin of each of two hub
+# flip-flops without an access point, before it wrote its database, while the routing stage had reached zero
+# violations. The finish therefore reads the routing stage's database, and hold is left as that stage leaves it.
+TOP_ECO ?= 0
 TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),eco,route).odb
 
 ran_top-final: $(TOP_BUILD)/final.gds
