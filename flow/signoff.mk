@@ -12,13 +12,15 @@ SIGNOFF_FLAGS ?=
 # One make builds both levels and runs every step, three jobs at a time, each as soon as its inputs exist:
 #   1. the tile from synthesis to its hand-off views (11 threads), beside the top's synthesis and placement (4),
 #      then measure and measure_bad (2 each) once both levels are placed
-#   2. the top from its clock tree to its hand-off views (15 threads), alone
-#   3. the top's sign-off run (11), beside the tile's (2) and, one at a time, xcheck, scan, bist, measure_final,
+#   2. the top from its clock tree to its hand-off views (15 threads), beside the tile's sign-off run (2)
+#   3. the top's sign-off run (11), once the tile's has ended, and, one at a time, xcheck, scan, bist, measure_final,
 #      virus_activity, virus_activity_bad, ir_map and ir_map_bad (2 each), handoff_check, handoff_check_bad and handoff_reports_bad (1)
 #   4. flat_timing and flat_timing_bad (2 each), after both sign-off runs, and handoff_reports, which copies the
 #      sign-off runs' timing reports, the IR map and the virus activity into both levels' hand-off folders
-# The tile's sign-off run and xcheck wait for the top's hand-off views, so that the top's router has every core,
-# and the top's detailed route (near 29 GB) runs alone. The placed tile's views, about a minute, overlap its clock
+# The top's sign-off run reads the tile's sign-off record of the same GDS (its levels check), so it waits for the
+# tile's run, which empties its folder when it starts: in run top-14 the two ran side by side, and the top's
+# levels check found no record. The tile's run therefore starts once its hand-off views exist. xcheck waits for
+# the top's hand-off views, so that the top's detailed route (near 29 GB) has every other core. The placed tile's views, about a minute, overlap its clock
 # tree stage. A THREADS given on the command line would replace every stage's count.
 SIGNOFF_JOBS := 3
 SIGNOFF_THREADS := TILE_THREADS=11 ROUTE_THREADS=11 TOP_THREADS=4 TOP_ROUTE_THREADS=15 MEASURE_THREADS=2 \
@@ -64,11 +66,11 @@ define signoff_step
 endef
 
 # The sign-off command on each level, both modes
-signoff-step-signoff_ran_tile: ran_tile-handoff ran_top-handoff
+signoff-step-signoff_ran_tile: ran_tile-handoff
 	$(call signoff_step,signoff_ran_tile,signoff run signoff/ran_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) \
 		--out $(SIGNOFF_OUT)/ran_tile)
 
-signoff-step-signoff_ran_top: ran_top-handoff
+signoff-step-signoff_ran_top: ran_top-handoff signoff-step-signoff_ran_tile
 	$(call signoff_step,signoff_ran_top,signoff run signoff/ran_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) \
 		--out $(SIGNOFF_OUT)/ran_top)
 

@@ -89,43 +89,34 @@ are in `doc/images/ir_map_before.svg`, `ir_map_after.svg` and `ir_map_rebuilt.sv
 
 ## Open
 
-- The top is not routed at this commit. With a buffer for every leaf port beside its tile pin, its global route
-  overflowed 2,873 before the congestion iterations (21,890 without the buffers) and 1,131 after all 50 of them
-  (run top-12, 85 min with 4 threads); with the inner tiles clocked 25 ps after the hub, 1,201 (run top-13). The
-  routing stage stops on any overflow. What is left lies on leaf nets at the tile edges, where the tile pins sit in
-  the gcell row inside the tile, and at the stacks' outer edges, where 394 escaping leaf wires of a channel meet
-  about 400 horizontal tracks.
-- IR drop of the thinned grid: every second M7 strap pair is left out over the outer tiles for the leaf wires. The
-  own map at a uniform input activity of 0.5 (an upper bound) rose from 6.80% to 9.80% on u_tile4's VSS (run
-  top-10). The map at 1.25 times the virus power needs the routed top, and the hub read 3.75% on run top-08 (run
-  virus-01), beside the tiles' clock delay buffers, which the tree stage now steps 3 um apart.
-- Top timing after the tree (run top-13, run tile-12's views): setup -8.5 ps at the slow corner and hold +3.4 ps
-  at the fast corner, with 1,443 hold buffers (3,847 before the leaf port buffers). Leaf input setup reads -3.8 ps
-  on the inner tiles' ``leaf_rsp_valid`` pins.
-- The top's timing ECO now repairs hold to 20 ps (run top-08 lost 18 ps between the ECO's own timing and sign-off);
-  no run has used it yet. One clock pin read 61.5 ps at TT in run top-08, and no stage after the tree repairs clock
-  nets.
-- The global router takes every routing layer of the top at full capacity on M7 (`ROUTE_TOP_LAYER_ADJUSTMENT`),
-  over the hub column too, where M7 carries ordinary hub nets.
-- Scan wires are longer with chains by branch: 16,000 um in the tile against 7,200 um in placement bands, and the
-  chains end where their last branch ends, so a chain's last flip-flop can drive 114 um to its output buffer.
+- Leaf pins: 48 of the 64 leaf ports (9,456 pins) end on M7 in their channels, and four of the six pin rows lie
+  under M8 power straps, so chip integration cannot reach them under the specification's layer rules. The die-edge
+  plan (`LEAF_PIN_PLAN=die_edge`) was built and checked in runs top-10 to top-13, and its global route ended at
+  1,131 overflows after 50 iterations at best (run top-12). Those runs routed the tiles as cells, which, as run
+  top-14 found, leaves a tile's edge pins in router cells that the tile blocks; that part of their overflow has a
+  known cause and is the first thing to change in another attempt.
+- Top hold: the timing ECO's router stopped with DRT-1231 (two hub flip-flop pins without an access point) in run
+  top-14 before writing its database, so the top is finished from the routing stage without the ECO, and its hold
+  is the routing stage's (see the targets table). Most of the hold misses are leaf inputs: the tiles' clock pins
+  arrive up to 25 ps later at the fast corner after routing than the tree planned, and each leaf input bit needs
+  about two hold buffers.
+- No uninterrupted `make signoff` from an empty clone has run. Run top-14 built the same stages in order by hand
+  in one build folder (tile detailed route 67.5 min with 11 threads, top detailed route 62.0 min with 14) and ran
+  the steps of `make signoff` after them.
+- IR drop at 1.25 times the virus power: see the targets table; the hub column holds the worst point.
+- Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; run tile-13's
+  virus power is in the targets table.
+- The design review's cases 31 (channel pins unreachable) and 32 (the M8 and M9 straps' spacing against the tech
+  LEF) are open.
+- Comments in `flow/scripts/top_leaf_buffers.tcl`, `top_floorplan.tcl`, `top_cts.tcl` and the tile's constraints
+  still give the die-edge plan as the reason for the leaf buffers' place and the tile's 50 ps leaf input margin.
+- Scan wires are longer with chains by branch: 16,000 um in the tile against 7,200 um in placement bands.
 - The virus window carries 0.800 broadcasts per core cycle into each tile but 0.053 leaf responses per core cycle
-  per tile (run virus-01). Only the 16 reads per tile that fill the response entries can be parked ahead of
-  full-rate broadcasts, and the host port returns them at 0.8 per core cycle at best. It waits for about 120
-  cycles of the window, because the reorder buffer reads nothing out for the host while responses still arrive.
-- Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist. The figure must
-  follow the tile: run tile-12 has not been through the virus.
-- `make signoff` has not run uninterrupted from an empty clone. Its schedule (see below) is estimated at about
-  4 h 45 min from earlier stage times; the tile's detailed route took 61.6 minutes with 8 threads (run tile-11).
+  per tile (run virus-01), bounded by the reorder buffer's readout to the host.
 - Port-register skew is judged by the sign-off command's clock check, so the project has no script of its own for
   it.
-- The hand-off views, their reports and their check have run only on the tile of run tile-12 and on the top of
-  run top-08, which is not signed off (run handoff-01). The tile's reports failed there, since no top has
-  been built with that tile, so no IR map or virus activity exists for it.
 - Flat timing reads the kit's clock gate Liberty as shipped, with which OpenSTA stops the rising clock at every clock
-  gate in shift mode (7,870 unconstrained endpoints in the tile of run tile-12, seen by the hand-off check). Its
-  shift figures are therefore likely to leave out the gated registers. It has not been run with the hand-off's
-  copies of that Liberty (integration notes, Constraints).
+  gate in shift mode, so its shift figures are likely to leave out the gated registers.
 
 ## Using the repository
 
