@@ -95,7 +95,11 @@ fi
 # Compile the bench
 # Cell instances are named _123_, which Verilator leaves out of its dump unless told otherwise.
 build=$folder/obj
-echo "compiling ran_top_tb from the $source into $build with $threads threads"
+if [[ $source == netlist ]]; then
+  echo "compiling ran_top_tb with $top_netlist and $tile_netlist into $build with $threads threads"
+else
+  echo "compiling ran_top_tb from the $source into $build with $threads threads"
+fi
 begin=$SECONDS
 rm -rf "$build"
 timeout 1800 verilator --binary --timing --timescale 1ns/1ps --trace --trace-underscore -j "$threads" \
