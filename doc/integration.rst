@@ -74,15 +74,15 @@ Scan
 
 .. table:: Scan chains (stitch stage of run top-14)
 
-   ======== ============ =========================================================== ===========
-   Chain    Clock        Path                                                        Flip-flops
-   ======== ============ =========================================================== ===========
-   0 to 7   core_clk     chain *n* of tiles 0 to 7 in series, 722 or 723 per tile   5,776 to
-                                                                                     5,784
-   8 to 11  core_clk     the hub's core domain                                       1,740 to
-                                                                                     1,741
-   12       host_clk     the hub's host domain                                       1,159
-   ======== ============ =========================================================== ===========
+   ======== ============ ============================================== ================
+   Chain    Clock        Path                                           Flip-flops
+   ======== ============ ============================================== ================
+   0 to 7   core_clk     chain *n* of tiles 0 to 7 in series            722 or 723 per
+                                                                        tile, 5,776 to
+                                                                        5,784 in all
+   8 to 11  core_clk     the hub's core domain                          1,740 or 1,741
+   12       host_clk     the hub's host domain                          1,159
+   ======== ============ ============================================== ================
 
 All scan ports are at the north edge of the hub column on M5. Chains 0 to 7 enter tile 0 at the north end of the
 west stack and leave tile 7 at the north end of the east stack. ``make scan`` shifts a pattern through every chain
@@ -198,13 +198,13 @@ the top on M1 to M7. The hand-off LEF of each level blocks every layer that the 
 outline. The top's grid keeps 1 um clear of the tiles on M5 and M6, and the top's rows stop 2 um from every
 macro.
 
-.. table:: Supply current at the power virus (run top-14)
+.. table:: Supply current at the power virus (run top-14; SS from the own IR map's power, TT from sign-off's power with each tile at 11.3 mW, SRAMs at 3 mW each as an estimate)
 
    ======== ================ ================== ================
    Rail     Power            Voltage            Current
    ======== ================ ================== ================
-   VDD, SS  VIRUS_SS_MW      0.63 V             VIRUS_SS_MA
-   VDD, TT  VIRUS_TT_MW      0.70 V             VIRUS_TT_MA
+   VDD, SS  112.8 mW         0.63 V             179 mA
+   VDD, TT  141.7 mW         0.70 V             202 mA
    ======== ================ ================== ================
 
 The same current returns on VSS. At 1.25 times these figures the own IR map holds each rail to the drop given in

@@ -345,3 +345,27 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - n/a
      - n/a
      - :doc:`ir_01_grid_maps`
+   * - tile-13
+     - ran_tile, run tile-12's flow on a new machine, in the build folder of run top-14
+     - detailed route, threshold-voltage ECO, full sign-off (PASS with ``--record``)
+     - +19.8
+     - 0
+     - +6.1 (fast)
+     - 0
+     - 0 router
+     - 26,334
+     - 4,331.8
+     - :doc:`top_14_channel_pins`
+   * - top-14
+     - ran_top, leaf pins in the channels, tiles as blocks in global route, run tile-13's views
+     - detailed route (zero violations), no timing ECO (its router stopped on DRT-1231), full sign-off (FAIL: hold,
+       slew and clock slew open; routing, DRC and LVS only on stale pending rows, levels on the tile's run beside
+       it; all four pass when run again) and the steps of ``make signoff``
+     - +15.5
+     - 0
+     - -21.7 (fast)
+     - 0 (5 iterations)
+     - 0 router
+     - 43,726
+     - 6,416.2
+     - :doc:`top_14_channel_pins`

@@ -8,69 +8,68 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 <img src="doc/images/ran_top_routed.png" width="600" alt="ran_top after detailed routing">
 
-`ran_top` after its timing ECO and detailed routing (run top-08, with the earlier pin plan), 431.9 x 182.8 um: the
-routed hub column in the middle, the eight tiles as black blocks on either side, and the leaf pins of that plan in
-the channels between them.
+`ran_top` after detailed routing (run top-14), 431.9 x 182.8 um: the routed hub column in the middle, the eight
+tiles as black blocks on either side, and the leaf pins and their port buffers in the channels between them.
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
-`ran_tile` after routing (run tile-12), 180.9 x 36.18 um.
+`ran_tile` after routing (run tile-13), 180.9 x 36.18 um.
 
-**Status: the tile is signed off; the top is not.** This commit changes the flow of both levels: the scan
-chains are stitched one clock-gate branch at a time, the tile's flow closes its leaf inputs 50 ps early and keeps a
-slew margin at placement, and every leaf port of the top has its pin on the die edge, with every second M7 strap
-pair left out over the outer tiles. The tile has been routed and signed off with these changes: run tile-12 says
-SIGNOFF PASS (with `--record`, which renewed `runs/signoff.csv`), with setup +12.9 ps and hold +6.6 ps. The top
-has been built with them only to its clock tree and into global route (runs top-10 and top-11), so its sign-off
-figures below are still those of run top-08, whose leaf pins lay in the channels and whose grid and chains were the
-earlier ones; there it says SIGNOFF OPEN. No uninterrupted `make signoff` from an empty clone has run yet. The RTL
-is frozen at commit 2949619 (see the specification's RTL freeze section).
+**Status: the tile is signed off; the top is not.** Runs tile-13 and top-14 built both levels from synthesis to
+their hand-off views with the flow of commit ea0ddcc, in one build folder, stage by stage, and then ran the steps of
+`make signoff` (commits after it change the sign-off schedule, the virus run's log line, the pending list and the
+documents). `ran_tile` says SIGNOFF PASS with setup +19.8 ps and hold +6.1 ps. `ran_top` is routed with zero router
+violations, and its routing, DRC, LVS and levels checks pass; its sign-off run says SIGNOFF FAIL, of which routing,
+DRC and LVS failed only on pending rows that no longer had anything under them, and levels only because the tile's
+sign-off ran at the same time (see run top-14's record). What remains open at the top is hold (-21.7 ps at FF), slew
+on 188 pins, clock slew on 3 pins at TT, the own IR map's hub column (3.69%) and flat hold. The 48 leaf ports that
+face another tile have their pins in the channels, not on the die edge, where chip integration cannot reach them.
+No uninterrupted `make signoff` from an empty clone has run yet. The RTL is frozen at commit 2949619.
 
 ## Targets and results
 
-Figures come from the runs named; each run's record is in `runs/`. The tile's are the sign-off command's on
-run tile-12, the tile of this commit's flow, built in a build folder of its own from run tile-09's global placement (its synthesis, floorplan and global placement are unchanged), with extracted parasitics, at the slow corner (SS) for setup and the fast corner (FF) for hold.
-The top's are the sign-off command's on run top-08 (commit 23ffc47's flow) unless the row names run top-11, the top
-of this commit's pin plan and chains to its clock tree and global route.
+Figures come from runs tile-13 and top-14 (records in `runs/`), the sign-off command's with extracted parasitics
+unless the row names an own script, at the slow corner (SS) for setup and the fast corner (FF) for hold. Rows that
+name an earlier run were not measured again.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile +12.9 ps (SS), +142.2 ps (TT), +213.4 ps (FF); top +7.7 ps (top-08); after the tree -21.0 ps with run tile-11's views, in the hub (top-11) | tile-12, top-08, top-11 |
-| Hold | at every corner | tile +6.6 ps at FF, +13.6 ps at TT, +19.1 ps at SS; top -14.2 ps at FF (8 endpoints), -11.4 ps at TT (3), -2.4 ps at SS (1) (top-08) | tile-12, top-08 |
-| Shift mode | setup and hold | tile: setup +5,464 ps, hold as in func; top: setup +339.0 ps, hold as in func (top-08) | tile-12, top-08 |
-| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, at the 400 ps budget, closed 50 ps early for the top's wire from the die edge | tile-12 |
-| Slew | Liberty limits | tile: none over, worst 278.2 ps; top: one pin at 322.5 ps at SS (top-08) | tile-12, top-08 |
-| Clock slew | 60 ps | tile 28.4 ps; top one pin of 8,120 at 61.5 ps (TT, top-08) | tile-12, top-08 |
-| Port-register skew | sign-off's clock check | tile 31.1 ps; top 41.1 ps (core clock, at most 50), 14.2 ps (host clock) (top-08) | tile-12, top-08 |
-| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,480 placed and routed with tree and hold buffers | tile-12 |
-| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized (sign-off's count); 32,030 after the tree with the leaf pins on the die edge and chains by branch, against 48,844 (top-06) | top-11 |
-| Hold buffers at the tree | few | tile 519 at the tree and 68 at global route (2,578 with chains in placement bands, tile-09); top 2,640, 1,379 of them on leaf inputs (6,768 in top-06) | tile-12, top-11 |
-| Leaf pins | on the die edge | all 12,608 on the die edge: 3,152 on M5, 7,092 on M7, 2,364 on M2, M4 and M6 along the channels; the top's floorplan check passes | top-11, `make ran_top-check-pins` |
-| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at the floorplan, 69.2% routed | tile-12 |
-| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-11, tile-12 |
-| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-11 |
-| SLVT share | at most 28% of cells | tile 14.8% (global route stage), top 10.9% after the tree (top-11) | tile-12, top-11 |
-| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift correctly through the final tile netlist of tile-11 and the hub chains of top-11 (40 checks) | tile-11, top-11, `make scan` |
-| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-12 |
-| Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-12 |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile +19.8 ps (SS), +146.2 ps (TT), +214.9 ps (FF); top +15.5 ps (SS), +195.7 ps (TT), +291.5 ps (FF) | tile-13, top-14 |
+| Hold | at every corner | tile +6.1 ps at FF, +15.5 ps at TT, +27.8 ps at SS; top -21.7 ps at FF (1,061 of 22,648 endpoints), -12.3 ps at TT (75), -14.9 ps at SS (3), without the timing ECO | tile-13, top-14 |
+| Shift mode | setup and hold | tile setup +5,469 ps, top +326.5 ps; hold as in func at both levels | tile-13, top-14 |
+| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early; at the top the leaf inputs are among the hold misses | tile-12, top-14 |
+| Slew | Liberty limits | tile none over; top 188 pins over 320 ps at SS, worst 430.1 ps, the routing stage's database without the ECO's slew repair | tile-13, top-14 |
+| Clock slew | 60 ps | tile 28.1 ps; top 61.7 ps at TT on 3 of 8,120 clock pins | tile-13, top-14 |
+| Port-register skew | sign-off's clock check | tile 20.3 ps; top 49.9 ps (at most 50) | tile-13, top-14 |
+| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,334 placed and routed with tree and hold buffers (398 at the tree, 649 at global route) | tile-13 |
+| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 43,726 routed, with 12,608 leaf port buffers and 1,686 hold buffers of the tree | top-14 |
+| Leaf pins | on the die edge | 3,152 on M5 on the die edge; 9,456 on M7 in the channels, a listed miss (the die-edge plan did not route, runs top-10 to top-13) | top-14, `make ran_top-check-pins` |
+| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at global placement, 63.5% at detailed placement (own measure: over its 62% window, listed), 69.0% routed | tile-13 |
+| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-14, tile-13 |
+| Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-14 |
+| SLVT share | at most 28% of cells | tile 14.9%, top 8.5% (routed) | `make measure-final` in top-14 |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels (65 checks) | `make scan` in top-14 |
+| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-13 |
+| Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-13 |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 20 | `make ci`, top-08 |
-| Line and branch coverage | 90% | tile 100% and 100%, top 100% and 100% | tile-12, top-08 |
-| Power | at the workload | tile 9.51 mW; top 118.2 mW over the whole workload run (top-08), 142.5 mW over the virus window with each tile at 11.3 mW (virus-01) | tile-12, top-08, virus-01 |
-| IR drop | 0.5% tile, 1.9% top | tile 0.28%; top 1.35% VDD, 1.73% VSS (top-08, every M7 strap pair) | tile-12, top-08 |
-| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle, every leaf port returning 2 reads; 113.9 mW at SS: tiles 9.68 to 9.69 mW each, hub cells 21.4 mW, SRAMs 5 x 3 mW (estimate); 130.5 mW at TT | virus-01, `make virus-activity` on the databases of top-08 and tile-09 |
-| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.35 to 2.55% VDD and 2.28 to 2.42% VSS; hub 3.75% VDD and 3.42% VSS, over the limit, beside the tiles' clock delay buffers (top-08 and tile-09; the tree stage now spreads those buffers, not yet run through) | virus-01, `make ir-map` |
-| IR drop at 1.25 times virus power, before and after the grid change | 3% on each rail, tile and top added | see the table below (run ir-01) | `make ir-map-before`, `make ir-map`, `make ir-map-rebuilt` |
-| DRC, LVS, router | clean | tile: 0 router markers, DRC and LVS pass; top: 196 router markers, 2 LVS shorts, 36 DRC markers (top-08) | tile-12, top-08 |
-| Flat timing | slack at least 0 at both corners and modes | func: setup +4.2 ps slow, +256.4 ps fast; hold -2.4 ps slow (2 endpoints), -14.2 ps fast (18) | `make flat-timing` on top-08 and tile-09 |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% at both levels | tile-13, top-14 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | tile-13, top-14 |
+| Power | at the workload | tile 9.44 mW; top 141.7 mW over the virus window with each tile at 11.3 mW | tile-13, top-14 |
+| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.80% | tile-13, top-14 |
+| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 112.8 mW at SS: tiles 9.62 mW each, hub cells 20.8 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in top-14 |
+| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 3.38% VDD and 3.69% VSS, over the limit, worst at u_tile4's clock delay buffer in the hub column | `make ir-map` in top-14 |
+| IR drop before and after the grid change | 3% on each rail, tile and top added | see the table below (run ir-01, earlier databases) | `make ir-map-before`, `make ir-map`, `make ir-map-rebuilt` |
+| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations, and routing, DRC and LVS pass | tile-13, top-14 |
+| Flat timing | slack at least 0 at both corners and modes | func setup +15.5 ps (SS); hold -25.5 ps (SS, tile 1's hub port into the hub), -24.0 ps (FF, leaf inputs); shift hold +3.9 ps (SS), -18.0 ps (FF) | `make flat-timing` in top-14 |
 
 The worst drop per instance at 1.25 times the virus power, VDD / VSS in percent, tile and top added (run ir-01 on
 the databases of runs top-08 and tile-09, not signed off, with the virus bench as it was before its full-rate change,
 96.1 mW at SS against 113.9 mW in run virus-01). The first grid is run top-04's, rebuilt on run top-08's
-database. Run top-08's own grid keeps every M7 strap pair, and the present grid, rebuilt in the same way, leaves out
-every second pair over the outer tiles.
+database. Run top-08's own grid keeps every M7 strap pair, as the present grid does again with the channel pins. The last
+column is the die-edge plan's thinned grid, which left out every second pair over the outer tiles and is no longer
+built.
 
-| Instance | First grid | Run top-08's grid | Present grid |
+| Instance | First grid | Run top-08's grid | Thinned grid |
 |---|---|---|---|
 | u_tile0 | 3.644 / 3.109 | 1.846 / 1.908 | 1.989 / 2.137 |
 | u_tile1 | 3.566 / 3.139 | 1.852 / 1.860 | 1.859 / 1.874 |
@@ -85,7 +84,8 @@ every second pair over the outer tiles.
 The mesh went from 10 um to 5 um, with three straps of each net under every bump pad instead of one, and M7 from
 10.8 um to 5.4 um, because the tiles lie between bump columns and drew their current sideways through too little
 metal. The worst point is now in the hub column, at the tiles' clock delay buffers beside the hub ports. The maps
-are in `doc/images/ir_map_before.svg`, `ir_map_after.svg` and `ir_map_rebuilt.svg`.
+are in `doc/images/ir_map_before.svg`, `ir_map_after.svg` and `ir_map_rebuilt.svg`. The map of run top-14, written by
+`make ir-map` on its databases, is `doc/images/ir_map_top14.svg`.
 
 ## Open
 
@@ -144,7 +144,7 @@ only, `rumur`.
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of each mode and corner with their port delays resolved, in `build/LEVEL/handoff` (about 1 and 4 minutes with one thread) |
 | `make ran_tile-handoff-reports`, `make ran_top-handoff-reports`, `make handoff-reports-bad` | the sign-off runs' timing reports, the IR map and the virus activity, copied into the hand-off folder; each fails on a report that is missing or was made from another database; and the tile's on a sign-off run that records another database, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | each level's hand-off views read in OpenSTA at every mode and corner and in KLayout, failing on any warning (about 1 and 2 minutes); and the same on constraints that name a port the tile lacks, which must fail |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, alone; (3) the top's sign-off run with 11, beside the tile's with 2 and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. From an empty build folder it should take about 4 h 45 min, if the routers' times of runs tile-09, top-07 and top-08 scale to these thread counts; no run has timed it yet. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. No run has timed it from an empty build folder; in run top-14 the same stages took about 5 hours when started by hand one after another, with two stages run again. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
