@@ -136,7 +136,8 @@ The own steps that failed:
   -24.0 ps at FF (leaf inputs), -18.0 ps in shift at FF, without the timing ECO.
 * ``handoff_reports``: the hand-off reports looked for the netlists in the virus run's log under a line that the
   virus script did not write (``compiling ran_top_tb from the netlist``), so they could not tie the activity to
-  the final netlists. The virus script now names them.
+  the final netlists. The virus script now names them. With that fix, ``make virus-activity`` (457 s with 8
+  threads) and both levels' hand-off reports ran again and passed.
 
 Results
 -------

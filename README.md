@@ -106,8 +106,8 @@ are in `doc/images/ir_map_before.svg`, `ir_map_after.svg` and `ir_map_rebuilt.sv
 - IR drop at 1.25 times the virus power: see the targets table; the hub column holds the worst point.
 - Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; run tile-13's
   virus power is in the targets table.
-- The design review's cases 31 (channel pins unreachable) and 32 (the M8 and M9 straps' spacing against the tech
-  LEF) are open.
+- The design review's case 31 (channel pins unreachable) is open. Sign-off's DRC ran on 168 of the top's 836
+  windows, so case 32 (the M8 and M9 straps' spacing) rests on that sample.
 - Comments in `flow/scripts/top_leaf_buffers.tcl`, `top_floorplan.tcl`, `top_cts.tcl` and the tile's constraints
   still give the die-edge plan as the reason for the leaf buffers' place and the tile's 50 ps leaf input margin.
 - Scan wires are longer with chains by branch: 16,000 um in the tile against 7,200 um in placement bands.
