@@ -7,6 +7,7 @@ IR_INPUT ?= $(BUILD)/ran_top/final.odb
 IR_TILE_INPUT ?= $(BUILD)/ran_tile/final.odb
 IR_TOP_SPEF ?= $(BUILD)/ran_top/final.spef
 IR_TILE_SPEF ?= $(BUILD)/ran_tile/final.spef
+IR_TILE_VIEW ?= $(BUILD)/ran_tile/views/ran_tile_slow.lib
 IR_ACTIVITY ?= $(VIRUS_ACTIVITY)
 IR_BUMPS ?= signoff/ran_top.bumps.toml
 IR_SCALE ?= 1.25
@@ -16,7 +17,7 @@ IR_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 
 # Settings of the analysis
 IR_SETTINGS = THREADS=$(IR_THREADS) IR_SCOPE=ran_top_tb/dut IR_MIN_COVERED_PCT=95 IR_SCALE=$(IR_SCALE) \
-	IR_TILE_INPUT=$(IR_TILE_INPUT) IR_TILE_SPEF=$(IR_TILE_SPEF) IR_TOP_SPEF=$(IR_TOP_SPEF) \
+	IR_TILE_INPUT=$(IR_TILE_INPUT) IR_TILE_SPEF=$(IR_TILE_SPEF) IR_TOP_SPEF=$(IR_TOP_SPEF) IR_TILE_VIEW=$(IR_TILE_VIEW) \
 	IR_SRAM_MW=3.0 IR_SOURCE_SIZE=1.0 IR_LIMITS="signoff/ran_top.limits.toml signoff/ran_tile.limits.toml"
 
 # Run the tile's own drop of every instance: $(1) output folder, $(2) activity file

@@ -168,9 +168,16 @@ foreach path $::env(IR_LIMITS) {
 }
 
 # Read the standard cells and the macros' power views
+# The tile's view is the routed tile's, as sign-off reads it. The top's platform lists the view written at the
+# tile's detailed placement, before its clock tree, whose clock pin carries every register's clock pin as its
+# load (547 fF against 2.4 fF): with it, the top's last clock buffer before each tile switched the tile's whole
+# register clock load and made the hub's worst drop (run top-14).
+require_file $::env(IR_TILE_VIEW) "routed tile's slow view"
 foreach library $platform(WC_NLDM_LIB_FILES) {
   if {[string match "asap7sc7p5t_*" [file tail $library]]} {
     read_liberty $library
+  } elseif {[string match "*ran_tile*" [file tail $library]]} {
+    read_liberty [power_view $::env(IR_TILE_VIEW)]
   } else {
     read_liberty [power_view $library]
   }
