@@ -167,6 +167,91 @@ foreach inst [[block] getInsts] {
   set offset [tile_offset $pin $hub_mean $tile_latency]
   puts [format "%s: %d delay buffers, registers %+.1f ps from the hub's mean" $name $count [expr {-1e12 * $offset}]]
 }
+
+# Bring early registers on the top's port paths towards the mean arrival
+# Sign-off holds each register on a port path within 5% of the period (50 ps) of its clock's mean arrival at every
+# corner. Run top-14's tree clocked the last register of scan chain 11 (u_hub.u_issue.g_tile[0].request[112], which
+# drives scan_out[11], timed in the functional mode too) 49.9 ps ahead of the core clock's mean at the slow corner,
+# at the limit; the tree stage's estimate put it 32.5 ps ahead. Each register more than PORT_REGISTER_TARGET ps ahead
+# of its clock's mean at the slow corner gets clock buffers in front of its clock pin, one at a time, up to
+# PORT_REGISTER_BUFFERS; a late one is reported only.
+# The ports are those with budgets (PORT_REGISTER_PORTS), so that reset, scan and mode inputs, which reach every
+# register, count no register; clock gates are no registers.
+proc port_registers {} {
+  set outputs {}
+  set inputs {}
+  foreach port [get_ports $::env(PORT_REGISTER_PORTS)] {
+    if {[get_property $port direction] eq "output"} {
+      lappend outputs $port
+    } elseif {![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  # Timing paths, not the netlist's fanin, since a path from a hub register can pass through a tile's view to a port
+  set pins {}
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 64 \
+      -unique_paths_to_endpoint] {
+    lappend pins {*}[[$path path] pins]
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend pins [$path pin]
+  }
+  set clock_pins {}
+  foreach pin $pins {
+    set instance [$pin instance]
+    if {$instance eq "NULL" || $instance eq [sta::top_instance]} continue
+    set inst [sta::sta_to_db_inst $instance]
+    if {[[$inst getMaster] isBlock] || ![string match "*DF*" [[$inst getMaster] getName]]} continue
+    set clock_pin [get_pins -quiet [$inst getName]/CLK]
+    if {$clock_pin ne "" && [sta::is_clock $clock_pin]} {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clock_pins]
+}
+# The means are measured once: a few buffers move them by far less than a picosecond
+set clock_means {}
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure [get_name $clock]] name registers means
+  if {[dict exists $means slow]} {
+    dict set clock_means $name [dict get $means slow]
+  }
+}
+proc port_register_offset {pin} {
+  global clock_means
+  sta::worst_slack_cmd max
+  set offsets {}
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {![dict exists $clock_means $clock] || ![dict exists $corners slow]} continue
+    lappend offsets [expr {[dict get $corners slow] - [dict get $clock_means $clock]}]
+  }
+  return [lindex [lsort -real $offsets] 0]
+}
+set port_pins [port_registers]
+puts "[llength $port_pins] registers on port paths"
+set port_buffers 0
+foreach pin $port_pins {
+  set pin_name [get_full_name $pin]
+  set offset [port_register_offset $pin]
+  if {$offset eq ""} continue
+  set before $offset
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  for {set count 0} {$count < $::env(PORT_REGISTER_BUFFERS)} {incr count} {
+    if {$offset >= -$::env(PORT_REGISTER_TARGET) * 1e-12} break
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(PORT_REGISTER_BUFFER) \
+      -location [list [microns $x] [microns $y]] -buffer_name port_clock_delay_${port_buffers} \
+      -net_name port_clock_delay_net_${port_buffers}
+    incr port_buffers
+    estimate_parasitics -placement
+    set offset [port_register_offset [get_pins $pin_name]]
+  }
+  if {$count > 0 || abs($offset) > $::env(PORT_REGISTER_TARGET) * 1e-12} {
+    puts [format "Port register %s: %+.1f ps from the mean at the slow corner, %d clock buffers, now %+.1f ps" \
+      $pin_name [expr {1e12 * $before}] $count [expr {1e12 * $offset}]]
+  }
+}
+puts "$port_buffers clock buffers in front of port registers"
 set_dont_use $platform(DONT_USE_CELLS)
 detailed_placement
 estimate_parasitics -placement
