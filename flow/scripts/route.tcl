@@ -36,6 +36,42 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1
 
+# Split a clock net whose far registers see more than the limit's slew on the global routes
+# The registers of the net whose slew is above the near bound get a buffer of their own at their centre, so that
+# the long wire ends at one buffer input instead of at their clock pins. Sign-off holds clock pins to 60 ps at the
+# typical corner; the global routes' slow-corner estimate ranked the same pins worst and read 74.8 ps where the
+# extracted typical corner read 61.7 ps (run top-14).
+# limit and near are in ps, the unit of the Liberty files
+proc repair_clock_sink_slew {limit near} {
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set far {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || [get_property $pin slew_max] <= $near} continue
+      lappend far [get_full_name $pin]
+      lassign [[$iterm getInst] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set location [list [microns [expr {$x / [llength $far]}]] [microns [expr {$y / [llength $far]}]]]
+    insert_buffer -load_pins [get_pins $far] -buffer_cell $::env(ROUTE_CLOCK_SLEW_BUFFER) -location $location \
+      -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+    puts "Clock net $name: a buffer at $location drives [llength $far] far pins"
+    incr count
+  }
+  puts "$count clock nets split for slew"
+}
+
 # Repair setup and hold on the global routes, then route again
 # Incremental routing after each move took over half an hour for 2,300 hold endpoints at the top, so the
 # repairs run on the first routes and the nets are routed again once.
@@ -47,9 +83,37 @@ set start [clock seconds]
 if {$::env(ROUTE_INCREMENTAL)} {
   global_route -start_incremental
 }
+# With ROUTE_REPAIR_FROZEN the repairs time the global routes' parasitics as written to a file and read back, and
+# each net that a repair changes gets the placement estimate. With the global routes as the estimate's source, the
+# repair legalized and routed the changed nets again after each of its passes: at the top, hold repair placed about
+# 500 buffers in 16 minutes for 2,512 endpoints (run top-15's first attempts), where the timing ECO, which reads
+# extracted parasitics from a file, placed 2,361 in 1.4 minutes (run top-14).
+if {[info exists ::env(ROUTE_REPAIR_FROZEN)] && $::env(ROUTE_REPAIR_FROZEN)} {
+  # The estimate writes one file for each corner, named after it
+  set frozen $::env(ROUTE_REPORTS)/global_route.spef
+  estimate_parasitics -global_routing -spef_file $frozen
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $frozen]_$corner.spef
+  }
+  report_corner_slacks frozen
+}
+if {[info exists ::env(ROUTE_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+}
+if {[info exists ::env(ROUTE_CLOCK_SLEW_LIMIT)]} {
+  repair_clock_sink_slew $::env(ROUTE_CLOCK_SLEW_LIMIT) $::env(ROUTE_CLOCK_SLEW_NEAR)
+}
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 if {$::env(ROUTE_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  # A repair that reaches its buffer limit (RSZ-0060) keeps the buffers that it placed, and the stage goes on
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    if {![string match "*RSZ-0060*" $message]} {
+      error $message
+    }
+    puts "repair_timing -hold stopped at its buffer limit: $message"
+  }
 }
 set_master_type BLOCK
 detailed_placement
