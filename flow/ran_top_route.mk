@@ -28,16 +28,39 @@ $(TOP_ROUTE_TARGETS): private export TILE_DELAY_SPACING = 3
 $(TOP_ROUTE_TARGETS): private export TILE_INNER_OFFSET = 0
 $(TOP_ROUTE_TARGETS): private export HOLD_MARGIN = 5
 $(TOP_ROUTE_TARGETS): private export HOLD_BUFFER_PERCENT = 30
+# Registers on the top's port paths more than 20 ps ahead of their clock's mean at the slow corner get up to three
+# clock buffers in front of them (sign-off's bound is 50 ps; run top-14's tree left the register at the end of scan
+# chain 11 at 49.9 ps). The ports are those with budgets and the scan ports, which the functional mode times too.
+$(TOP_ROUTE_TARGETS): private export PORT_REGISTER_TARGET = 20
+$(TOP_ROUTE_TARGETS): private export PORT_REGISTER_BUFFERS = 3
+$(TOP_ROUTE_TARGETS): private export PORT_REGISTER_BUFFER = BUFx4_ASAP7_75t_L
+$(TOP_ROUTE_TARGETS): private export PORT_REGISTER_PORTS = host_* leaf_* scan_in* scan_out*
 
 # Routing
 # Clock nets stay on M4 and above, near the M5 on which the tree stage estimated them. On run top-05's trees, clocks
 # routed on M2 to M7 left hold at -32.2 ps (slow) and -50.5 ps (fast) on the global routes, on M4 to M7 at -9.3 and
 # -23.0 ps, with setup after the repair at -7.8 and -10.5 ps.
 $(TOP_ROUTE_TARGETS): private export CLOCK_MIN_ROUTING_LAYER = M4
-# The routing stage repairs setup only and routes the changed nets again incrementally. Hold repair on the global
-# routes took over 40 minutes at the top (run top-03), so hold is repaired at the tree stage and by the timing ECO.
+# The routing stage repairs slew, the clock pins' slew, setup and hold on the global routes and routes the changed
+# nets again incrementally, so that the detailed router starts clean on the repaired netlist. Run top-14 repaired
+# setup only there and left hold to the timing ECO on the routed database, whose router then stopped on DRT-1231.
+# The repairs time the global routes' parasitics frozen in a file (ROUTE_REPAIR_FROZEN): with the global routes as
+# the live source the hold repair legalized and routed again after each of its passes, and in run top-15's first
+# two attempts (incremental or not) it placed about 500 buffers for 2,512 endpoints in 8 to 16 minutes, as run
+# top-03's took over 40 minutes.
 $(TOP_ROUTE_TARGETS): private export ROUTE_INCREMENTAL = 1
-$(TOP_ROUTE_TARGETS): private export ROUTE_HOLD_REPAIR = 0
+$(TOP_ROUTE_TARGETS): private export ROUTE_REPAIR_FROZEN = 1
+$(TOP_ROUTE_TARGETS): private export ROUTE_HOLD_REPAIR = 1
+# Slew in percent of the limit: run top-14 left 188 pins over the slow corner's 320 ps after extraction
+$(TOP_ROUTE_TARGETS): private export ROUTE_SLEW_MARGIN = 10
+# Clock nets with a register clock pin over 66 ps on the slow corner's global-route estimate are split for the pins
+# over 40 ps: run top-14's estimate read 74.8 ps where sign-off's typical corner read 61.7 ps against 60 ps
+$(TOP_ROUTE_TARGETS): private export ROUTE_CLOCK_SLEW_LIMIT = 66
+$(TOP_ROUTE_TARGETS): private export ROUTE_CLOCK_SLEW_NEAR = 40
+$(TOP_ROUTE_TARGETS): private export ROUTE_CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+# Hold margin of the routing stage: run top-14's worst hold on the global routes read -15.8 ps at the fast corner
+# and sign-off -21.7 ps on the extracted wires, so the margin covers that 6 ps and leaves sign-off's +3 ps aim.
+$(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.signature: private export HOLD_MARGIN = 12
 # The die-edge pin plan routed the tiles as cells (ROUTE_CELL_MASTERS ran_tile), since the router blocks the layer
 # above a block's obstructions and its leaf wires needed M7 over the tiles, and gave M7 all its capacity. As a cell,
 # a tile's edge pins lie in router cells that the tile blocks: on the channel plan's placed top that left 278
@@ -52,13 +75,13 @@ $(TOP_ROUTE_TARGETS): private export ANTENNA_RULES = 0
 TOP_DROUTE_END_ITER ?= 64
 $(TOP_ROUTE_TARGETS): private export DROUTE_END_ITER = $(TOP_DROUTE_END_ITER)
 
-# Timing ECO on the routed top (flow/scripts/eco.tcl): slew and hold repair on the extracted wires, and the
-# detailed router again from the routed database, which routes the changed nets and carries on with the markers
-# that the routing stage left. Setup is met at the routing stage and is not repaired here (an empty setup margin).
-# The router stops after iteration 5 (counted from 0): in run top-08, with 12 threads, iterations 6 to 13 took the
-# markers only from 196, all at the tiles' edges where the top's grid blocks their pins, to 187, and iteration 14
-# stopped the command with DRT-1231 (a pin without access point) before the database was written.
-TOP_ECO_DROUTE_END_ITER ?= 5
+# Timing ECO on the routed top (flow/scripts/eco.tcl): slew, setup and hold repair on the extracted wires, and the
+# detailed router again from the routed database, which routes the changed nets and carries on until no marker is
+# left. Run top-08's router, stopped after iteration 5, left 196 markers; run top-14's stopped on DRT-1231 in its
+# third iteration. Since run top-15 the routing stage repairs hold and slew on the global routes, and the ECO mends
+# what the extracted wires show after detailed routing: in run top-15 five leaf inputs' hold (-10.2 ps at the fast
+# corner), one hub register's setup (-6.9 ps at the slow corner) and a few pins' slew.
+TOP_ECO_DROUTE_END_ITER ?= 64
 # Hold repair may add buffers up to 5% of the instances. In run top-14 it found 9,698 endpoints under the 20 ps
 # margin and stopped at that limit (RSZ-0060) with 2,361 buffers and its total from -6,752 ps at -319 ps; with 10%
 # it stopped at 4,722 buffers and -317 ps, so the limit is not what leaves the rest.
@@ -70,9 +93,11 @@ $(TOP_ROUTE_TARGETS): private export ECO_SETUP_MARGIN = 10
 # Run top-08's ECO reached +3.8 ps of hold at the fast corner by its own timing, in which the new buffers' nets had
 # no wires, and sign-off read -14.2 ps on the routed result, so the hold margin covers that 18 ps.
 $(TOP_ROUTE_TARGETS): private export ECO_HOLD_MARGIN = 20
-# The timing ECO's own empty setup margin and last router iteration come after the settings above, which they
-# replace for its stage.
-$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_SETUP_MARGIN =
+# The timing ECO's own margins and last router iteration come after the settings above, which they replace for its
+# stage. Its hold margin covers the new buffers' nets, which it times without wires (EST-0027); run top-14's 2,361
+# buffers took 18 ps, and a few dozen take far less. Its setup margin leaves sign-off's 5 ps of the 10 ps aim.
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_SETUP_MARGIN = 5
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_HOLD_MARGIN = 8
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export DROUTE_END_ITER = $(TOP_ECO_DROUTE_END_ITER)
 
 # Finish
@@ -117,8 +142,22 @@ $(TOP_BUILD)/extract.signature: $(TOP_BUILD)/route.odb flow/scripts/extract.tcl
 
 # Timing ECO on the routed top
 ran_top-eco: $(TOP_BUILD)/eco.odb
+# An attempt whose router stops on DRT-1231 (a pin without access point) is run again with the wires of those pins'
+# nets taken off too (ECO_ACCESS_PINS), up to three attempts; each attempt's log is kept.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.signature
-	$(call top_route_stage,eco,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef ROUTE_REPORTS=$(TOP_REPORTS))
+	mkdir -p $(TOP_LOGS)
+	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_LOGS)/eco_attempt*.log
+	for attempt in 1 2 3; do \
+		ECO_ACCESS_PINS=$(TOP_BUILD)/eco_access_pins.txt STAGE_SPEF=$(TOP_BUILD)/route.spef ROUTE_REPORTS=$(TOP_REPORTS) \
+			STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/eco.tcl \
+			2>&1 | tee $(TOP_LOGS)/eco.log; \
+		if [ $${PIPESTATUS[0]} -eq 0 ]; then exit 0; fi; \
+		cp $(TOP_LOGS)/eco.log $(TOP_LOGS)/eco_attempt$$attempt.log; \
+		grep -q 'ERROR DRT-1231' $(TOP_LOGS)/eco.log || exit 1; \
+		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/eco.log | \
+			sed 's/\\//g' >> $(TOP_BUILD)/eco_access_pins.txt; \
+		echo "ECO attempt $$attempt stopped on DRT-1231; pins without access point:"; cat $(TOP_BUILD)/eco_access_pins.txt; \
+	done; exit 1
 $(TOP_BUILD)/eco.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco.tcl
 
 # Threshold-voltage ECO on the routed top (flow/scripts/eco_vt.tcl), timed with its extracted wires; the finish
@@ -129,11 +168,8 @@ $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BU
 	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef)
 $(TOP_BUILD)/eco_vt.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco_vt.tcl
 
-# The finish reads the timing ECO's database (TOP_ECO=1) or the routing stage's (TOP_ECO=0, the default)
-# In run top-14 the ECO's detailed router stopped with DRT-1231 in its third iteration, on a pin of each of two hub
-# flip-flops without an access point, before it wrote its database, while the routing stage had reached zero
-# violations. The finish therefore reads the routing stage's database, and hold is left as that stage leaves it.
-TOP_ECO ?= 0
+# The finish reads the timing ECO's database (TOP_ECO=1, the default) or the routing stage's (TOP_ECO=0)
+TOP_ECO ?= 1
 TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),eco,route).odb
 
 ran_top-final: $(TOP_BUILD)/final.gds

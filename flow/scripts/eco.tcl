@@ -109,6 +109,27 @@ foreach inst [[block] getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# Nets on the pins that an earlier attempt's router found without an access point (DRT-1231) lose their wires too.
+# The router stops on such a pin of a net that the ECO did not touch, and routes it once its wires are gone.
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set stream [open $::env(ECO_ACCESS_PINS)]
+  set names [lsort -unique [split [string trim [read $stream]] "\n"]]
+  close $stream
+  foreach name $names {
+    set slash [string last / $name]
+    set inst [[block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for the pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net on the pin $name"
+    }
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+    puts "ECO takes the wires off [$net getName] too, for $name without access point in an earlier attempt"
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
