@@ -143,7 +143,8 @@ $(TOP_BUILD)/extract.signature: $(TOP_BUILD)/route.odb flow/scripts/extract.tcl
 # Timing ECO on the routed top
 ran_top-eco: $(TOP_BUILD)/eco.odb
 # An attempt whose router stops on DRT-1231 (a pin without access point) is run again with the wires of those pins'
-# nets taken off too (ECO_ACCESS_PINS), up to three attempts; each attempt's log is kept.
+# nets taken off too (ECO_ACCESS_PINS), up to three attempts; each attempt's log is kept. The router prints the
+# database's names, brackets escaped, as the list keeps them.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.signature
 	mkdir -p $(TOP_LOGS)
 	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_LOGS)/eco_attempt*.log
@@ -154,8 +155,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD
 		if [ $${PIPESTATUS[0]} -eq 0 ]; then exit 0; fi; \
 		cp $(TOP_LOGS)/eco.log $(TOP_LOGS)/eco_attempt$$attempt.log; \
 		grep -q 'ERROR DRT-1231' $(TOP_LOGS)/eco.log || exit 1; \
-		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/eco.log | \
-			sed 's/\\//g' >> $(TOP_BUILD)/eco_access_pins.txt; \
+		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/eco.log \
+			>> $(TOP_BUILD)/eco_access_pins.txt; \
 		echo "ECO attempt $$attempt stopped on DRT-1231; pins without access point:"; cat $(TOP_BUILD)/eco_access_pins.txt; \
 	done; exit 1
 $(TOP_BUILD)/eco.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco.tcl
