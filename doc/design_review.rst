@@ -225,8 +225,11 @@ project's own scripts and flow runs.
        fast corner, and shift-mode hold has not run on the new top.
      - serious
      - The channel plan drops the offset and its longer chains. The virus, the IR map and flat timing in both
-       modes run in ``make signoff`` on the routed top.
-     - run top-14's ``make signoff`` steps (virus activity, IR map, flat timing)
+       modes run in ``make signoff`` on the routed top. The hub column's worst drop at the delay chains (3.69% in
+       run top-14) came from the IR map itself, which read the tile's view written before its clock tree, whose
+       clock pin carries 547 fF, so the last chain buffer switched the tile's whole register clock load; with the
+       routed tile's view, as sign-off reads it, the hub reads 1.73% (run top-15).
+     - run top-14's ``make signoff`` steps (virus activity, IR map, flat timing); run top-15's IR map
    * - 31
      - Reading the return to channel pins, the 48 leaf ports that face another tile end on M7 in their channels
        (9,456 pins), and the pin rows at y = 135.1, 139.8, 43.1 and 47.8 um lie under 1.6 um M8 straps, the others

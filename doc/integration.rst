@@ -198,13 +198,13 @@ the top on M1 to M7. The hand-off LEF of each level blocks every layer that the 
 outline. The top's grid keeps 1 um clear of the tiles on M5 and M6, and the top's rows stop 2 um from every
 macro.
 
-.. table:: Supply current at the power virus (run top-14; SS from the own IR map's power, TT from sign-off's power with each tile at 11.3 mW, SRAMs at 3 mW each as an estimate)
+.. table:: Supply current at the power virus (run top-15; SS from the own IR map's power, TT from sign-off's power with each tile at 11.3 mW, SRAMs at 3 mW each as an estimate)
 
    ======== ================ ================== ================
    Rail     Power            Voltage            Current
    ======== ================ ================== ================
-   VDD, SS  112.8 mW         0.63 V             179 mA
-   VDD, TT  141.7 mW         0.70 V             202 mA
+   VDD, SS  111.0 mW         0.63 V             176 mA
+   VDD, TT  141.9 mW         0.70 V             203 mA
    ======== ================ ================== ================
 
 The same current returns on VSS. At 1.25 times these figures the own IR map holds each rail to the drop given in

@@ -369,3 +369,17 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 43,726
      - 6,416.2
      - :doc:`top_14_channel_pins`
+   * - top-15
+     - ran_top from the clock tree on run top-14's placed top: port-register buffers, slew, clock-slew and hold
+       repair on the global routes' frozen parasitics, timing ECO with the DRT-1231 retry; run tile-13's views
+     - detailed route (zero violations), timing ECO (zero violations on its third attempt), top sign-off
+       (hold open on 8 endpoints), virus activity, IR map and map before the grid change, scan, BIST, final
+       measurements
+     - +6.1
+     - 0
+     - -2.8 (fast), -7.2 (slow)
+     - 0
+     - 0 router
+     - 46,878
+     - n/a
+     - :doc:`top_15_route_repair`

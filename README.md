@@ -8,84 +8,88 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 <img src="doc/images/ran_top_routed.png" width="600" alt="ran_top after detailed routing">
 
-`ran_top` after detailed routing (run top-14), 431.9 x 182.8 um: the routed hub column in the middle, the eight
+`ran_top` after detailed routing and the timing ECO (run top-15), 431.9 x 182.8 um: the routed hub column in the middle, the eight
 tiles as black blocks on either side, and the leaf pins and their port buffers in the channels between them.
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
 `ran_tile` after routing (run tile-13), 180.9 x 36.18 um.
 
-**Status: the tile is signed off; the top is not.** Runs tile-13 and top-14 built both levels from synthesis to
-their hand-off views with the flow of commit ea0ddcc, in one build folder, stage by stage, and then ran the steps of
-`make signoff` (commits after it change the sign-off schedule, the virus run's log line, the pending list and the
-documents). `ran_tile` says SIGNOFF PASS with setup +19.8 ps and hold +6.1 ps. `ran_top` is routed with zero router
-violations, and its routing, DRC, LVS and levels checks pass; its sign-off run says SIGNOFF FAIL, of which routing,
-DRC and LVS failed only on pending rows that no longer had anything under them, and levels only because the tile's
-sign-off ran at the same time (see run top-14's record). What remains open at the top is hold (-21.7 ps at FF), slew
-on 188 pins, clock slew on 3 pins at TT, the own IR map's hub column (3.69%) and flat hold. The 48 leaf ports that
-face another tile have their pins in the channels, not on the die edge, where chip integration cannot reach them.
-No uninterrupted `make signoff` from an empty clone has run yet. The RTL is frozen at commit 2949619.
+**Status: the tile is signed off; the top is not.** Run tile-13 built the tile with the flow of commit ea0ddcc and
+says SIGNOFF PASS with setup +19.8 ps and hold +6.1 ps. Run top-15 built the top again from its clock tree on run
+top-14's placed top and run tile-13's views, with the flow of commit 2c9ad41, and ran the top's sign-off, the
+virus activity, the IR map, scan, memory BIST and the final measurements on it. Its routing stage now repairs slew,
+clock slew and hold on the global routes, and its timing ECO reached zero router violations after two attempts that
+stopped on DRT-1231. The top's sign-off passes every check but hold: 8 of 22,648 endpoints, all fed by one hub
+register (`u_hub.u_wcb.cfg_write_data[34]` into the eight `u_cfg.g_range[*].limit[2]` registers), miss by up to
+7.2 ps at SS, 1.1 ps at TT and 2.8 ps at FF, where run top-14 missed by 21.7 ps on 1,061. Slew, clock slew and
+port-register skew now pass, and the own IR map holds the hub to 1.73% (its earlier 3.69% came from a wrong tile view
+in the map itself). The 48 leaf ports that face another tile have their pins in the channels, not on the die edge,
+where chip integration cannot reach them. No uninterrupted `make signoff` from an empty clone has run yet, and the
+tile was not built again for run top-15. The RTL is frozen at commit 2949619.
 
 ## Targets and results
 
-Figures come from runs tile-13 and top-14 (records in `runs/`), the sign-off command's with extracted parasitics
+Figures come from runs tile-13 and top-15 (records in `runs/`), the sign-off command's with extracted parasitics
 unless the row names an own script, at the slow corner (SS) for setup and the fast corner (FF) for hold. Rows that
 name an earlier run were not measured again.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile +19.8 ps (SS), +146.2 ps (TT), +214.9 ps (FF); top +15.5 ps (SS), +195.7 ps (TT), +291.5 ps (FF) | tile-13, top-14 |
-| Hold | at every corner | tile +6.1 ps at FF, +15.5 ps at TT, +27.8 ps at SS; top -21.7 ps at FF (1,061 of 22,648 endpoints), -12.3 ps at TT (75), -14.9 ps at SS (3), without the timing ECO | tile-13, top-14 |
-| Shift mode | setup and hold | tile setup +5,469 ps, top +326.5 ps; hold as in func at both levels | tile-13, top-14 |
-| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early; at the top the leaf inputs are among the hold misses | tile-12, top-14 |
-| Slew | Liberty limits | tile none over; top 188 pins over 320 ps at SS, worst 430.1 ps, the routing stage's database without the ECO's slew repair | tile-13, top-14 |
-| Clock slew | 60 ps | tile 28.1 ps; top 61.7 ps at TT on 3 of 8,120 clock pins | tile-13, top-14 |
-| Port-register skew | sign-off's clock check | tile 20.3 ps; top 49.9 ps (at most 50) | tile-13, top-14 |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile +19.8 ps (SS), +146.2 ps (TT), +214.9 ps (FF); top +6.1 ps (SS), +197.2 ps (TT), +290.7 ps (FF), under the +10 ps aim at SS | tile-13, top-15 |
+| Hold | at every corner | tile +6.1 ps at FF, +15.5 ps at TT, +27.8 ps at SS; top -2.8 ps at FF (8 of 22,648 endpoints), -1.1 ps at TT (2), -7.2 ps at SS (8), all from one hub register into the eight range-limit registers | tile-13, top-15 |
+| Shift mode | setup and hold | tile setup +5,469 ps, top +321.9 ps; hold as in func at both levels | tile-13, top-15 |
+| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early; at the top every leaf input meets hold and setup | tile-12, top-15 |
+| Slew | Liberty limits | none over at either level | tile-13, top-15 |
+| Clock slew | 60 ps | tile 28.1 ps; top 58.3 ps at TT (at most 60) | tile-13, top-15 |
+| Port-register skew | sign-off's clock check | tile 20.3 ps; top 37.9 ps (at most 50) | tile-13, top-15 |
 | Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,334 placed and routed with tree and hold buffers (398 at the tree, 649 at global route) | tile-13 |
-| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 43,726 routed, with 12,608 leaf port buffers and 1,686 hold buffers of the tree | top-14 |
+| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 46,878 routed, with 12,608 leaf port buffers and 1,688 hold buffers at the tree, 2,687 at global route and 360 in the timing ECO | top-15 |
 | Leaf pins | on the die edge | 3,152 on M5 on the die edge; 9,456 on M7 in the channels, a listed miss (the die-edge plan did not route, runs top-10 to top-13) | top-14, `make ran_top-check-pins` |
 | Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at global placement, 63.5% at detailed placement (own measure: over its 62% window, listed), 69.0% routed | tile-13 |
 | Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-14, tile-13 |
 | Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-14 |
-| SLVT share | at most 28% of cells | tile 14.9%, top 8.5% (routed) | `make measure-final` in top-14 |
-| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels (65 checks) | `make scan` in top-14 |
+| SLVT share | at most 28% of cells | tile 14.9%, top 8.0% (routed) | `make measure-final` in top-15 |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels | `make scan` in top-15 |
 | Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-13 |
 | Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-13 |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% at both levels | tile-13, top-14 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | tile-13, top-14 |
-| Power | at the workload | tile 9.44 mW; top 141.7 mW over the virus window with each tile at 11.3 mW | tile-13, top-14 |
-| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.80% | tile-13, top-14 |
-| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 112.8 mW at SS: tiles 9.62 mW each, hub cells 20.8 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in top-14 |
-| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 3.38% VDD and 3.69% VSS, over the limit, worst at u_tile4's clock delay buffer in the hub column | `make ir-map` in top-14 |
-| IR drop before and after the grid change | 3% on each rail, tile and top added | see the table below (run ir-01, earlier databases) | `make ir-map-before`, `make ir-map`, `make ir-map-rebuilt` |
-| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations, and routing, DRC and LVS pass | tile-13, top-14 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 100% (tile-13); top passes (sign-off, top-15) | tile-13, top-15 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | tile-13, top-15 |
+| Power | at the workload | tile 9.44 mW; top 141.9 mW over the virus window with each tile at 11.3 mW | tile-13, top-15 |
+| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.80% | tile-13, top-15 |
+| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 111.0 mW at SS: tiles 9.62 mW each, hub cells 19.0 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in top-15 |
+| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 1.73% VDD and 1.41% VSS; worst u_tile4's VDD at 2.45% | `make ir-map` in top-15 |
+| IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.45%; see the table below | `make ir-map-before`, `make ir-map` in top-15 |
+| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO, routing and LVS pass, DRC passes (on 168 of 836 windows) | tile-13, top-15 |
 | Flat timing | slack at least 0 at both corners and modes | func setup +15.5 ps (SS); hold -25.5 ps (SS, tile 1's hub port into the hub), -24.0 ps (FF, leaf inputs); shift hold +3.9 ps (SS), -18.0 ps (FF) | `make flat-timing` in top-14 |
 
-The worst drop per instance at 1.25 times the virus power, VDD / VSS in percent, tile and top added (run ir-01 on
-the databases of runs top-08 and tile-09, not signed off, with the virus bench as it was before its full-rate change,
-96.1 mW at SS against 113.9 mW in run virus-01). The first grid is run top-04's, rebuilt on run top-08's
-database. Run top-08's own grid keeps every M7 strap pair, as the present grid does again with the channel pins. The last
-column is the die-edge plan's thinned grid, which left out every second pair over the outer tiles and is no longer
-built.
+The worst drop per instance at 1.25 times the virus power (111.0 mW at SS), VDD / VSS in percent, tile and top
+added, on run top-15's routed top and run tile-13's tile, with the virus activity of their final netlists and the
+routed tile's view. "First grid" is run top-04's grid, rebuilt on the routed top by `make ir-map-before`; "Final
+grid" is the top's own grid, `make ir-map`. The limit is 3% on each rail.
 
-| Instance | First grid | Run top-08's grid | Thinned grid |
-|---|---|---|---|
-| u_tile0 | 3.644 / 3.109 | 1.846 / 1.908 | 1.989 / 2.137 |
-| u_tile1 | 3.566 / 3.139 | 1.852 / 1.860 | 1.859 / 1.874 |
-| u_tile2 | 3.605 / 3.235 | 1.884 / 1.882 | 1.897 / 1.901 |
-| u_tile3 | 3.550 / 3.240 | 1.902 / 1.892 | 2.052 / 2.115 |
-| u_tile4 | 3.200 / 3.669 | 2.005 / 1.872 | 2.212 / 2.576 |
-| u_tile5 | 3.082 / 3.516 | 1.950 / 1.800 | 1.964 / 1.813 |
-| u_tile6 | 3.186 / 3.548 | 1.958 / 1.820 | 1.967 / 1.840 |
-| u_tile7 | 3.100 / 3.398 | 1.902 / 1.833 | 2.101 / 2.534 |
-| hub | 4.782 / 4.311 | 3.693 / 3.368 | 3.696 / 3.391 |
+| Instance | First grid | Final grid |
+|---|---|---|
+| u_tile0 | 4.464 / 3.836 | 2.258 / 2.369 |
+| u_tile1 | 4.365 / 3.863 | 2.262 / 2.303 |
+| u_tile2 | 4.411 / 3.985 | 2.303 / 2.338 |
+| u_tile3 | 4.346 / 3.986 | 2.324 / 2.340 |
+| u_tile4 | 3.915 / 4.518 | 2.452 / 2.321 |
+| u_tile5 | 3.763 / 4.330 | 2.383 / 2.232 |
+| u_tile6 | 3.892 / 4.365 | 2.392 / 2.254 |
+| u_tile7 | 3.785 / 4.186 | 2.323 / 2.270 |
+| hub | 2.739 / 2.655 | 1.726 / 1.407 |
 
 The mesh went from 10 um to 5 um, with three straps of each net under every bump pad instead of one, and M7 from
 10.8 um to 5.4 um, because the tiles lie between bump columns and drew their current sideways through too little
-metal. The worst point is now in the hub column, at the tiles' clock delay buffers beside the hub ports. The maps
-are in `doc/images/ir_map_before.svg`, `ir_map_after.svg` and `ir_map_rebuilt.svg`. The map of run top-14, written by
-`make ir-map` on its databases, is `doc/images/ir_map_top14.svg`.
+metal. The worst point of both maps is inside u_tile4 (its own drop of 0.57% VDD comes on top of the top's). Earlier
+maps (run ir-01 and run top-14) put the worst point in the hub column at the tiles' clock delay buffers; that came
+from the map itself, which read the tile's view written before the tile's clock tree, whose clock pin carries the
+whole register clock load (547 fF), so the last delay buffer before each tile switched that load. The map now reads
+the routed tile's view, as sign-off does (record `runs/top_15_route_repair.rst`). The maps are
+`doc/images/ir_map_before.svg` and `doc/images/ir_map_after.svg`. Run top-15's timing targets are not all met (hold
+at the top), so this "after" is not yet the signed-off grid's.
 
 ## Open
 
@@ -95,15 +99,20 @@ are in `doc/images/ir_map_before.svg`, `ir_map_after.svg` and `ir_map_rebuilt.sv
   1,131 overflows after 50 iterations at best (run top-12). Those runs routed the tiles as cells, which, as run
   top-14 found, leaves a tile's edge pins in router cells that the tile blocks; that part of their overflow has a
   known cause and is the first thing to change in another attempt.
-- Top hold: the timing ECO's router stopped with DRT-1231 (two hub flip-flop pins without an access point) in run
-  top-14 before writing its database, so the top is finished from the routing stage without the ECO, and its hold
-  is the routing stage's (see the targets table). Most of the hold misses are leaf inputs: the tiles' clock pins
-  arrive up to 25 ps later at the fast corner after routing than the tree planned, and each leaf input bit needs
-  about two hold buffers.
-- No uninterrupted `make signoff` from an empty clone has run. Run top-14 built the same stages in order by hand
-  in one build folder (tile detailed route 67.5 min with 11 threads, top detailed route 62.0 min with 14) and ran
-  the steps of `make signoff` after them.
-- IR drop at 1.25 times the virus power: see the targets table; the hub column holds the worst point.
+- Top hold: 8 endpoints miss, by up to 7.2 ps at SS, all fed by `u_hub.u_wcb.cfg_write_data[34]` through one NOR2
+  into the eight `u_cfg.g_range[*].limit[2]` registers, whose gated clock arrives about 105 ps after the launching
+  register's. The timing ECO's own timing did not see them (it times its new buffers' nets without wires); a second
+  ECO round was not run. Top setup at SS is +6.1 ps, under the +10 ps aim.
+- The timing ECO's router stops on DRT-1231 on pins of nets that the ECO did not touch (three pins in run top-15,
+  two of them scan-enable pins); the stage takes those nets' wires off and starts again, and the third attempt
+  reached zero violations. Why the router finds no access point on those pins was not found.
+- The leaf inputs `leaf_rsp_valid` of the inner tiles 2 and 3 have a window of a few ps between setup at SS and hold
+  at FF; those tiles' clock pins arrive 15 to 18 ps after the hub's mean once routed, against 3 to 12 ps planned by
+  the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
+- No uninterrupted `make signoff` from an empty clone has run. Run top-15 built the top from its clock tree by hand
+  (tree 12 min, routing stage 7 min, detailed route 57.5 min, timing ECO 47 min of detailed route on its third
+  attempt, all with 14 threads) and ran the top's sign-off and the own steps after it; the tile was not built again,
+  and flat timing and the hand-off steps did not run on it.
 - Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; run tile-13's
   virus power is in the targets table.
 - The design review's case 31 (channel pins unreachable) is open. Sign-off's DRC ran on 168 of the top's 836
