@@ -87,7 +87,7 @@ metal. The worst point of both maps is inside u_tile4 (its own drop of 0.57% VDD
 maps (run ir-01 and run top-14) put the worst point in the hub column at the tiles' clock delay buffers; that came
 from the map itself, which read the tile's view written before the tile's clock tree, whose clock pin carries the
 whole register clock load (547 fF), so the last delay buffer before each tile switched that load. The map now reads
-the routed tile's view, as sign-off does (record `runs/top_15_route_repair.rst`). The maps are
+the routed tile's view, as sign-off does (run top-15's record in `runs/`). The maps are
 `doc/images/ir_map_before.svg` and `doc/images/ir_map_after.svg`. Run top-15's timing targets are not all met (hold
 at the top), so this "after" is not yet the signed-off grid's.
 
