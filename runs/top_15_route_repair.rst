@@ -214,8 +214,9 @@ Own steps on the finished top: ``make virus-activity`` passes (300 ns window, 0.
 responses per core cycle per tile, 111.0 mW at SS by the own map); ``make ir-map`` passes (2.452%, u_tile4's VDD);
 ``make ir-map-before`` fails as the first grid must (4.518%, u_tile4's VSS; table in the README); ``make scan``
 passes (40 checks); ``make bist`` passes (clean run, and the stuck-at model fails u_wcb_data1); ``make
-measure-final`` passes (SLVT 7.99% of 46,878 cells at the top). Flat timing and the hand-off steps were not run on
-this top in the time of the run.
+measure-final`` passes (SLVT 7.99% of 46,878 cells at the top). ``make flat-timing`` fails: func hold -48.2 ps at
+SS (leaf_rsp_valid[38] into a u_tile4 register; +21.6 ps in shift mode) and -6.8 ps at FF; shift passes. The
+hand-off steps were not run on this top.
 
 What was not done
 -----------------

@@ -62,7 +62,7 @@ name an earlier run were not measured again.
 | IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 1.73% VDD and 1.41% VSS; worst u_tile4's VDD at 2.45% | `make ir-map` in top-15 |
 | IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.45%; see the table below | `make ir-map-before`, `make ir-map` in top-15 |
 | DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO, routing and LVS pass, DRC passes (on 168 of 836 windows) | tile-13, top-15 |
-| Flat timing | slack at least 0 at both corners and modes | func setup +15.5 ps (SS); hold -25.5 ps (SS, tile 1's hub port into the hub), -24.0 ps (FF, leaf inputs); shift hold +3.9 ps (SS), -18.0 ps (FF) | `make flat-timing` in top-14 |
+| Flat timing | slack at least 0 at both corners and modes | func setup +6.1 ps (SS); func hold -48.2 ps (SS, leaf_rsp_valid[38] into a u_tile4 register), -6.8 ps (FF, tile 1's hub port into the hub); shift hold +21.6 ps (SS), +0.9 ps (FF) | `make flat-timing` in top-15 |
 
 The worst drop per instance at 1.25 times the virus power (111.0 mW at SS), VDD / VSS in percent, tile and top
 added, on run top-15's routed top and run tile-13's tile, with the virus activity of their final netlists and the
@@ -112,7 +112,10 @@ at the top), so this "after" is not yet the signed-off grid's.
 - No uninterrupted `make signoff` from an empty clone has run. Run top-15 built the top from its clock tree by hand
   (tree 12 min, routing stage 7 min, detailed route 57.5 min, timing ECO 47 min of detailed route on its third
   attempt, all with 14 threads) and ran the top's sign-off and the own steps after it; the tile was not built again,
-  and flat timing and the hand-off steps did not run on it.
+  and the hand-off steps did not run on it.
+- Flat timing of run top-15 fails func hold at SS by 48.2 ps on a leaf input into u_tile4 (leaf_rsp_valid[38]),
+  which sign-off, timing the tile by its view, passes; the same path reads +21.6 ps in shift mode. The cause was not
+  found.
 - Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; run tile-13's
   virus power is in the targets table.
 - The design review's case 31 (channel pins unreachable) is open. Sign-off's DRC ran on 168 of the top's 836
