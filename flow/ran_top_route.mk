@@ -94,9 +94,10 @@ $(TOP_ROUTE_TARGETS): private export ECO_SETUP_MARGIN = 10
 # no wires, and sign-off read -14.2 ps on the routed result, so the hold margin covers that 18 ps.
 $(TOP_ROUTE_TARGETS): private export ECO_HOLD_MARGIN = 20
 # The timing ECO's own margins and last router iteration come after the settings above, which they replace for its
-# stage. Its hold margin covers the new buffers' nets, which it times without wires (EST-0027); run top-14's 2,361
-# buffers took 18 ps, and a few dozen take far less. Its setup margin leaves sign-off's 5 ps of the 10 ps aim.
-$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_SETUP_MARGIN = 5
+# stage. Its hold margin covers the new buffers' nets, which it times with the placement estimate; run top-14's
+# 2,361 buffers took 18 ps, and a few dozen take far less. Its setup margin is sign-off's aim and 2 ps: with 5 ps,
+# run top-15's ECO read +6.0 ps at the slow corner after its repairs and sign-off +6.1 ps.
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_SETUP_MARGIN = 12
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_HOLD_MARGIN = 8
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export DROUTE_END_ITER = $(TOP_ECO_DROUTE_END_ITER)
 

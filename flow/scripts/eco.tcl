@@ -46,6 +46,17 @@ set before [instance_states]
 # Route the hardened blocks as cells, as the routing stage does
 set_master_type CORE
 global_route -start_incremental
+
+# The repairs time the extracted wires with the placement estimate under them, so that each net that a repair
+# changes gets the estimate in place of its extracted wires. With the extracted wires alone, a net that the slew
+# repair split kept its whole extracted wire: in run top-15 the write buffer's register cfg_write_data[34], whose
+# far loads the slew repair put behind a buffer, kept 21.7 fF of the 1.4 fF that was left, and the hold repair saw
+# +126 ps where sign-off then read -7.2 ps on eight of its loads. The estimate goes after the incremental global
+# route's start, which otherwise stops the repair with EST-0104.
+estimate_parasitics -placement
+read_spef -corner slow $::env(STAGE_SPEF)
+read_spef -corner fast $::env(STAGE_SPEF)
+report_corner_slacks estimated
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 puts "repair_design: [elapsed $start]"
 if {$::env(ECO_SETUP_MARGIN) ne ""} {
