@@ -8,9 +8,9 @@ TOP_ROUTED_TILE_VIEWS ?= $(BUILD)/ran_tile/views
 # own stages would read the tile's views through TILE_VIEWS). Make exports no private setting of a pattern, so the
 # targets are listed one by one.
 TOP_ROUTE_TARGETS := ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-final ran_top-handoff \
-	$(addprefix $(TOP_BUILD)/,cts.odb global_route.odb route.odb route.spef eco.odb eco_vt.odb final.odb final.gds \
-	final.v final.spef cts.signature global_route.signature route.signature extract.signature eco.signature \
-	eco_vt.signature final.signature)
+	$(addprefix $(TOP_BUILD)/,cts.odb global_route.odb route.odb route.spef eco.odb eco.spef eco_vt.odb final.odb \
+	final.gds final.v final.spef cts.signature global_route.signature route.signature extract.signature eco.signature \
+	eco_extract.signature eco_vt.signature final.signature)
 $(TOP_ROUTE_TARGETS): private export THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_ROUTE_TARGETS): private export TILE_VIEWS = $(TOP_ROUTED_TILE_VIEWS)
 
@@ -162,17 +162,28 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD
 	done; exit 1
 $(TOP_BUILD)/eco.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco.tcl
 
-# Threshold-voltage ECO on the routed top (flow/scripts/eco_vt.tcl), timed with its extracted wires; the finish
-# does not read its result (tried on the timing ECO's database in run top-08, its hold swaps raised the slew on the
-# tiles' reset pins)
+# Threshold-voltage ECO on the timing ECO's result (flow/scripts/eco_vt.tcl), timed with that result's extracted
+# wires. A swap between the R, L and SL twins keeps every wire, so it needs no routing. The timing ECO times the
+# nets that its repairs change by the placement estimate, which can read them faster than their routed wires: in
+# run top-16 it resized a fanout buffer on the hub's response merge path (BUFx3 SL to BUFx4f L) for +11.3 ps at SS
+# by its estimate, and the routed, extracted result read -0.9 ps there. This stage takes such paths back over
+# sign-off's 10 ps aim with faster twins, and hold under 3 ps with slower ones where setup keeps its margin.
 ran_top-eco-vt: $(TOP_BUILD)/eco_vt.odb
-$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco_vt.signature
-	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/route.spef)
-$(TOP_BUILD)/eco_vt.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco_vt.tcl
+$(TOP_BUILD)/eco.spef: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_extract.signature
+	mkdir -p $(TOP_LOGS)
+	STAGE_INPUT=$< STAGE_OUTPUT= STAGE_SPEF=$@ openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+		flow/scripts/extract.tcl 2>&1 | tee $(TOP_LOGS)/eco_extract.log; test $${PIPESTATUS[0]} -eq 0
+$(TOP_BUILD)/eco_extract.signature: $(TOP_BUILD)/eco.odb flow/scripts/extract.tcl
+$(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco_vt.signature: private export ECO_SETUP_MARGIN = 12
+$(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco_vt.signature: private export ECO_HOLD_MARGIN = 3
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef $(TOP_BUILD)/eco_vt.signature
+	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/eco.spef)
+$(TOP_BUILD)/eco_vt.signature: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/scripts/eco_vt.tcl
 
-# The finish reads the timing ECO's database (TOP_ECO=1, the default) or the routing stage's (TOP_ECO=0)
-TOP_ECO ?= 1
-TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),eco,route).odb
+# The finish reads the threshold-voltage ECO's database (TOP_ECO=vt, the default), the timing ECO's (TOP_ECO=1) or
+# the routing stage's (TOP_ECO=0)
+TOP_ECO ?= vt
+TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter vt,$(TOP_ECO)),eco_vt,$(if $(filter 1,$(TOP_ECO)),eco,route)).odb
 
 ran_top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.odb: $(TOP_FINISH_INPUT) $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds $(TOP_BUILD)/final.signature
