@@ -198,7 +198,7 @@ the top on M1 to M7. The hand-off LEF of each level blocks every layer that the 
 outline. The top's grid keeps 1 um clear of the tiles on M5 and M6, and the top's rows stop 2 um from every
 macro.
 
-.. table:: Supply current at the power virus (run top-15; SS from the own IR map's power, TT from sign-off's power with each tile at 11.3 mW, SRAMs at 3 mW each as an estimate)
+.. table:: Supply current at the power virus (run top-16; SS from the own IR map's power, TT from sign-off's power with each tile at 11.3 mW, SRAMs at 3 mW each as an estimate)
 
    ======== ================ ================== ================
    Rail     Power            Voltage            Current
@@ -218,6 +218,11 @@ Known limitations
   reaches them from outside the block, so the block cannot be connected to the packet pipelines as handed over.
   A plan with every leaf pin on the die edge was built and did not route (see the specification's Floorplan
   section). Either that plan or a change of the layer rules, such as signal gaps in the M8 mesh, is needed.
+* The tile's fast Liberty view has one clock-to-output table per output, which reads 13 to 18 ps slower than the
+  tile's shortest path from its clock pin (``hub_rsp_data[26]``: 217.7 ps in the view at 1.44 fF against 205.2 ps
+  in the tile's own timing without derates). Hold on the top's paths from tile outputs therefore reads better by
+  the view than flat: in run top-16 sign-off passes them, and flat timing reads -6.7 ps at FF on 70 endpoints from
+  tile 1's hub response registers. Time those paths flat, with the tile's netlist and SPEF, where it matters.
 * The SRAMs are the kit's abstract models. Their power is counted as 3 mW each, an estimate, and their timing and
   BIST results rest on the behavioral models.
 * The state of sign-off at the release commit, with each open item and its figure, is in the README and in

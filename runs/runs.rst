@@ -383,3 +383,17 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 46,878
      - n/a
      - :doc:`top_15_route_repair`
+   * - top-16
+     - ran_top: timing ECO with the placement estimate on changed nets and a 12 ps setup margin, then a new
+       threshold-voltage ECO, on run top-15's routed top; run tile-13's views
+     - timing ECO (zero violations on its third attempt), threshold-voltage ECO (14 swaps), finish, ``make signoff``
+       on the built levels (81 minutes; top sign-off failed only on its stale hold row, then SIGNOFF PASS when run
+       again without it; flat timing and the tile's utilization measure fail)
+     - +15.1
+     - 0
+     - +4.2 (fast)
+     - 0
+     - 0 router
+     - 46,878
+     - n/a
+     - :doc:`top_16_eco_estimate`

@@ -37,16 +37,16 @@ ran_top,bench_virus_tile6_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile6_responses_per_cycle,0.053
 ran_top,bench_virus_tile7_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile7_responses_per_cycle,0.053
-ran_top,cell_area_um2,6652.56
+ran_top,cell_area_um2,6656.19
 ran_top,core_area_um2,78488.9
 ran_top,die_area_um2,78955.4
 ran_top,excepted_endpoints,1028
 ran_top,exceptions,14
-ran_top,hold_slack_ns,-0.007206
+ran_top,hold_slack_ns,0.004223
 ran_top,max_delays_ns,1
 ran_top,period_ns,1
-ran_top,power_mw,141.908
-ran_top,setup_slack_ns,0.006122
+ran_top,power_mw,141.916
+ran_top,setup_slack_ns,0.015082
 ran_top,synth_cells,27370
 ran_top,timed_endpoints,60738
-ran_top,wire_length_um,386944
+ran_top,wire_length_um,386952

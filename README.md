@@ -8,64 +8,67 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 <img src="doc/images/ran_top_routed.png" width="600" alt="ran_top after detailed routing">
 
-`ran_top` after detailed routing and the timing ECO (run top-15), 431.9 x 182.8 um: the routed hub column in the middle, the eight
+`ran_top` after detailed routing, the timing ECO and the threshold-voltage ECO (run top-16), 431.9 x 182.8 um: the routed hub column in the middle, the eight
 tiles as black blocks on either side, and the leaf pins and their port buffers in the channels between them.
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
 `ran_tile` after routing (run tile-13), 180.9 x 36.18 um.
 
-**Status: the tile is signed off; the top is not.** Run tile-13 built the tile with the flow of commit ea0ddcc and
-says SIGNOFF PASS with setup +19.8 ps and hold +6.1 ps. Run top-15 built the top again from its clock tree on run
-top-14's placed top and run tile-13's views, with the flow of commit 2c9ad41, and ran the top's sign-off, the
-virus activity, the IR map, scan, memory BIST and the final measurements on it. Its routing stage now repairs slew,
-clock slew and hold on the global routes, and its timing ECO reached zero router violations after two attempts that
-stopped on DRT-1231. The top's sign-off passes every check but hold: 8 of 22,648 endpoints, all fed by one hub
-register (`u_hub.u_wcb.cfg_write_data[34]` into the eight `u_cfg.g_range[*].limit[2]` registers), miss by up to
-7.2 ps at SS, 1.1 ps at TT and 2.8 ps at FF, where run top-14 missed by 21.7 ps on 1,061. Slew, clock slew and
-port-register skew now pass, and the own IR map holds the hub to 1.73% (its earlier 3.69% came from a wrong tile view
-in the map itself). The 48 leaf ports that face another tile have their pins in the channels, not on the die edge,
-where chip integration cannot reach them. No uninterrupted `make signoff` from an empty clone has run yet, and the
-tile was not built again for run top-15. The RTL is frozen at commit 2949619.
+**Status: both levels' sign-off runs say SIGNOFF PASS; the leaf pin plan and flat timing are open, and no
+uninterrupted `make signoff` from an empty clone has run.** Run tile-13 built the tile with the flow of commit
+ea0ddcc: SIGNOFF PASS, setup +19.8 ps and hold +6.1 ps. Run top-16 ran the top's timing ECO, a new
+threshold-voltage ECO and the finish again on run top-15's routed top, with the flow of commit 1eb443d, and then
+`make signoff` on both levels (81 minutes; the tile's stages were marked up to date, not built again). In that make
+the tile's sign-off said SIGNOFF PASS again and the top's failed only on its pending hold row, under which nothing
+failed any more; with the row removed, the top's sign-off run again says SIGNOFF PASS: setup +15.1 ps at SS, hold
++4.2 ps at FF, slew, clock slew (58.7 ps at TT) and port-register skew (37.7 ps) within their limits. Run
+top-15's eight hold misses came from the timing ECO, which had timed a net split by its slew repair with the whole
+extracted wire; it now times every changed net by the placement estimate. Of that make's 18 steps three
+failed: the top's sign-off on the stale row, flat timing (func hold -6.7 ps at FF from tile 1's outputs into the
+hub, which the tile's fast view reads 13 to 18 ps too slow, and setup -6.8 ps at SS on five leaf inputs into tiles
+2 and 3), and the tile's utilization measure (63.5% against 57 to 62%). The 48 leaf ports that face
+another tile have their pins in the channels, not on the die edge, where chip integration cannot reach them. The
+RTL is frozen at commit 2949619.
 
 ## Targets and results
 
-Figures come from runs tile-13 and top-15 (records in `runs/`), the sign-off command's with extracted parasitics
+Figures come from runs tile-13 and top-16 (records in `runs/`), the sign-off command's with extracted parasitics
 unless the row names an own script, at the slow corner (SS) for setup and the fast corner (FF) for hold. Rows that
 name an earlier run were not measured again.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile +19.8 ps (SS), +146.2 ps (TT), +214.9 ps (FF); top +6.1 ps (SS), +197.2 ps (TT), +290.7 ps (FF), under the +10 ps aim at SS | tile-13, top-15 |
-| Hold | at every corner | tile +6.1 ps at FF, +15.5 ps at TT, +27.8 ps at SS; top -2.8 ps at FF (8 of 22,648 endpoints), -1.1 ps at TT (2), -7.2 ps at SS (8), all from one hub register into the eight range-limit registers | tile-13, top-15 |
-| Shift mode | setup and hold | tile setup +5,469 ps, top +321.9 ps; hold as in func at both levels | tile-13, top-15 |
-| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early; at the top every leaf input meets hold and setup | tile-12, top-15 |
-| Slew | Liberty limits | none over at either level | tile-13, top-15 |
-| Clock slew | 60 ps | tile 28.1 ps; top 58.3 ps at TT (at most 60) | tile-13, top-15 |
-| Port-register skew | sign-off's clock check | tile 20.3 ps; top 37.9 ps (at most 50) | tile-13, top-15 |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile +19.8 ps (SS), +146.2 ps (TT), +214.9 ps (FF); top +15.1 ps (SS), +194.9 ps (TT), +290.7 ps (FF) | tile-13, top-16 |
+| Hold | at every corner | tile +6.1 ps at FF, +15.5 ps at TT, +27.8 ps at SS; top +4.2 ps at FF, +15.2 ps at TT, +16.1 ps at SS | tile-13, top-16 |
+| Shift mode | setup and hold | tile setup +5,469 ps, top +322.9 ps; hold as in func at both levels | tile-13, top-16 |
+| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early; at the top every leaf input meets hold and setup (by the tile's views) | tile-12, top-16 |
+| Slew | Liberty limits | none over at either level | tile-13, top-16 |
+| Clock slew | 60 ps | tile 28.1 ps; top 58.7 ps at TT (at most 60) | tile-13, top-16 |
+| Port-register skew | sign-off's clock check | tile 20.3 ps; top 37.7 ps (at most 50) | tile-13, top-16 |
 | Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,334 placed and routed with tree and hold buffers (398 at the tree, 649 at global route) | tile-13 |
-| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 46,878 routed, with 12,608 leaf port buffers and 1,688 hold buffers at the tree, 2,687 at global route and 360 in the timing ECO | top-15 |
+| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 46,878 routed, with 12,608 leaf port buffers and 1,688 hold buffers at the tree, 2,687 at global route and 359 in the timing ECO | top-16 |
 | Leaf pins | on the die edge | 3,152 on M5 on the die edge; 9,456 on M7 in the channels, a listed miss (the die-edge plan did not route, runs top-10 to top-13) | top-14, `make ran_top-check-pins` |
 | Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at global placement, 63.5% at detailed placement (own measure: over its 62% window, listed), 69.0% routed | tile-13 |
 | Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-14, tile-13 |
 | Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-14 |
-| SLVT share | at most 28% of cells | tile 14.9%, top 8.0% (routed) | `make measure-final` in top-15 |
-| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels | `make scan` in top-15 |
+| SLVT share | at most 28% of cells | tile 14.9%, top 8.0% (routed) | `make measure-final` in top-16 |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels | `make scan` in top-16 |
 | Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-13 |
 | Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-13 |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 100% (tile-13); top passes (sign-off, top-15) | tile-13, top-15 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | tile-13, top-15 |
-| Power | at the workload | tile 9.44 mW; top 141.9 mW over the virus window with each tile at 11.3 mW | tile-13, top-15 |
-| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.80% | tile-13, top-15 |
-| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 111.0 mW at SS: tiles 9.62 mW each, hub cells 19.0 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in top-15 |
-| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 1.73% VDD and 1.41% VSS; worst u_tile4's VDD at 2.45% | `make ir-map` in top-15 |
-| IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.45%; see the table below | `make ir-map-before`, `make ir-map` in top-15 |
-| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO, routing and LVS pass, DRC passes (on 168 of 836 windows) | tile-13, top-15 |
-| Flat timing | slack at least 0 at both corners and modes | func setup +6.1 ps (SS); func hold -48.2 ps (SS, leaf_rsp_valid[38] into a u_tile4 register), -6.8 ps (FF, tile 1's hub port into the hub); shift hold +21.6 ps (SS), +0.9 ps (FF) | `make flat-timing` in top-15 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 100% (tile-13); top passes (sign-off, top-16) | tile-13, top-16 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | tile-13, top-16 |
+| Power | at the workload | tile 9.44 mW; top 141.9 mW over the virus window with each tile at 11.3 mW | tile-13, top-16 |
+| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.80% | tile-13, top-16 |
+| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 111.0 mW at SS: tiles 9.62 mW each, hub cells 19.0 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in top-16 |
+| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 1.73% VDD and 1.41% VSS; worst u_tile4's VDD at 2.45% | `make ir-map` in top-16 |
+| IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.45%; see the table below | `make ir-map-before`, `make ir-map` in top-16 |
+| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO, routing and LVS pass, DRC passes (on 168 of 836 windows) | tile-13, top-16 |
+| Flat timing | slack at least 0 at both corners and modes | func setup -6.8 ps (SS, 5 leaf inputs into clock-gate enables of tiles 2 and 3); func hold -6.7 ps (FF, 70 endpoints) and -3.4 ps (SS, 7), all from tile 1's hub response registers into the hub; shift setup +800.9 ps, hold +15.2 ps (SS) and +0.5 ps (FF) | `make flat-timing` in top-16 |
 
 The worst drop per instance at 1.25 times the virus power (111.0 mW at SS), VDD / VSS in percent, tile and top
-added, on run top-15's routed top and run tile-13's tile, with the virus activity of their final netlists and the
+added, on run top-16's routed top and run tile-13's tile, with the virus activity of their final netlists and the
 routed tile's view. "First grid" is run top-04's grid, rebuilt on the routed top by `make ir-map-before`; "Final
 grid" is the top's own grid, `make ir-map`. The limit is 3% on each rail.
 
@@ -88,8 +91,9 @@ maps (run ir-01 and run top-14) put the worst point in the hub column at the til
 from the map itself, which read the tile's view written before the tile's clock tree, whose clock pin carries the
 whole register clock load (547 fF), so the last delay buffer before each tile switched that load. The map now reads
 the routed tile's view, as sign-off does (run top-15's record in `runs/`). The maps are
-`doc/images/ir_map_before.svg` and `doc/images/ir_map_after.svg`. Run top-15's timing targets are not all met (hold
-at the top), so this "after" is not yet the signed-off grid's.
+`doc/images/ir_map_before.svg` and `doc/images/ir_map_after.svg`. Run top-16's figures equal run top-15's to the
+last digit shown (its ECO moved no current that the map resolves). Its sign-off passes, so this "after" is the
+grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
 
 ## Open
 
@@ -99,29 +103,31 @@ at the top), so this "after" is not yet the signed-off grid's.
   1,131 overflows after 50 iterations at best (run top-12). Those runs routed the tiles as cells, which, as run
   top-14 found, leaves a tile's edge pins in router cells that the tile blocks; that part of their overflow has a
   known cause and is the first thing to change in another attempt.
-- Top hold: 8 endpoints miss, by up to 7.2 ps at SS, all fed by `u_hub.u_wcb.cfg_write_data[34]` through one NOR2
-  into the eight `u_cfg.g_range[*].limit[2]` registers, whose gated clock arrives about 105 ps after the launching
-  register's. The timing ECO's own timing did not see them (it times its new buffers' nets without wires); a second
-  ECO round was not run. Top setup at SS is +6.1 ps, under the +10 ps aim.
-- The timing ECO's router stops on DRT-1231 on pins of nets that the ECO did not touch (three pins in run top-15,
-  two of them scan-enable pins); the stage takes those nets' wires off and starts again, and the third attempt
-  reached zero violations. Why the router finds no access point on those pins was not found.
+- Flat timing fails in the functional mode (run top-16): hold -6.7 ps at FF on 70 endpoints and -3.4 ps at SS on 7,
+  all from tile 1's hub response registers (`u_tile1/u_root/hub_rsp_data[*]`) into the hub's response entries, and
+  setup -6.8 ps at SS on five leaf inputs into clock-gate enables of tiles 2 and 3. Sign-off passes both by the
+  tile's views. The tile's fast view has one clock-to-output table per output, 13 to 18 ps slower than the tile's
+  shortest path, so the top's hold from tile outputs reads better by the view than flat; a fast view from the
+  shortest paths, or the top's hold repair held to flat timing on those paths, would close it. The flat port
+  budgets count from a register 12.9 ps later than sign-off's, since the flat mean counts the tiles' registers too.
+  Before run top-16, flat timing chose that register without wires, and its earlier hold figure (-48.2 ps on a
+  leaf input, run top-15) came from that.
+- The timing ECO's router stops on DRT-1231 on pins of nets that the ECO did not touch (the same three pins in runs
+  top-15 and top-16, two of them scan-enable pins); the stage takes those nets' wires off and starts again, and the
+  third attempt reached zero violations (46 minutes in run top-16, after 6.5 and 29.5 minutes for the two stopped
+  attempts). No instance or fill cell near those pins changes in the ECO, and the pins' own nets keep the wires of
+  the first detailed route; the cause lies in the router's access search on a routed database and was not found.
 - The leaf inputs `leaf_rsp_valid` of the inner tiles 2 and 3 have a window of a few ps between setup at SS and hold
   at FF; those tiles' clock pins arrive 15 to 18 ps after the hub's mean once routed, against 3 to 12 ps planned by
   the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
-- No uninterrupted `make signoff` from an empty clone has run. Run top-15 built the top from its clock tree by hand
-  (tree 12 min, routing stage 7 min, detailed route 57.5 min, timing ECO 47 min of detailed route on its third
-  attempt, all with 14 threads) and ran the top's sign-off and the own steps after it; the tile was not built again,
-  and the hand-off steps did not run on it.
-- Flat timing of run top-15 fails func hold at SS by 48.2 ps on a leaf input into u_tile4 (leaf_rsp_valid[38]),
-  which sign-off, timing the tile by its view, passes; the same path reads +21.6 ps in shift mode. The cause was not
-  found.
+- No uninterrupted `make signoff` from an empty clone has run. The top's stages by hand, with 14 threads: tree 12
+  min, routing stage 7 min and detailed route 57.5 min (run top-15), timing ECO 82 min over three attempts and the
+  threshold-voltage ECO with its extraction and the finish 2 min (run top-16); `make signoff` on the built levels then took 81 minutes.
+  The tile was last built in run tile-13.
 - Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; run tile-13's
   virus power is in the targets table.
 - The design review's case 31 (channel pins unreachable) is open. Sign-off's DRC ran on 168 of the top's 836
   windows, so case 32 (the M8 and M9 straps' spacing) rests on that sample.
-- Comments in `flow/scripts/top_leaf_buffers.tcl`, `top_floorplan.tcl`, `top_cts.tcl` and the tile's constraints
-  still give the die-edge plan as the reason for the leaf buffers' place and the tile's 50 ps leaf input margin.
 - Scan wires are longer with chains by branch: 16,000 um in the tile against 7,200 um in placement bands.
 - The virus window carries 0.800 broadcasts per core cycle into each tile but 0.053 leaf responses per core cycle
   per tile (run virus-01), bounded by the reorder buffer's readout to the host.
@@ -150,13 +156,13 @@ only, `rumur`.
 | `make ran_tile-eco` | the timing ECO by repair and a new detailed route; `TILE_ECO=1` makes `ran_tile-final` read it instead |
 | `make ran_tile-routed-views` | the routed tile's LEF, GDS and Liberty at the slow, typical and fast corners, for the top |
 | `make ran_top-cts`, `ran_top-global-route`, `ran_top-route`, `ran_top-final` | the same stages for the top; `TOP_DROUTE_END_ITER` stops the detailed router after that iteration, counted from 0 (run top-04 used 1, run top-07 used 2) |
-| `make ran_top-eco` | the timing ECO on the routed top: slew and hold repair on the extracted wires, then the detailed router again from the routed database, to iteration `TOP_ECO_DROUTE_END_ITER` (5); `ran_top-final` reads its result (`TOP_ECO=0` reads the routing stage's) |
-| `make ran_top-eco-vt` | the threshold-voltage ECO on the routed top (the finish does not read it) |
+| `make ran_top-eco` | the timing ECO on the routed top: slew, setup and hold repair on the extracted wires, each changed net by the placement estimate, then the detailed router again from the routed database until no violation is left (`TOP_ECO_DROUTE_END_ITER`, 64), with up to three attempts when the router stops on DRT-1231 |
+| `make ran_top-eco-vt` | the threshold-voltage ECO on the timing ECO's extracted result, which keeps every wire; `ran_top-final` reads its result (`TOP_ECO=1` reads the timing ECO's, `TOP_ECO=0` the routing stage's) |
 | `make ran_tile-routed-image`, `make ran_top-routed-image` | the pictures of the routed levels |
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of each mode and corner with their port delays resolved, in `build/LEVEL/handoff` (about 1 and 4 minutes with one thread) |
 | `make ran_tile-handoff-reports`, `make ran_top-handoff-reports`, `make handoff-reports-bad` | the sign-off runs' timing reports, the IR map and the virus activity, copied into the hand-off folder; each fails on a report that is missing or was made from another database; and the tile's on a sign-off run that records another database, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | each level's hand-off views read in OpenSTA at every mode and corner and in KLayout, failing on any warning (about 1 and 2 minutes); and the same on constraints that name a port the tile lacks, which must fail |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. No run has timed it from an empty build folder; in run top-14 the same stages took about 5 hours when started by hand one after another, with two stages run again. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. No run has timed it from an empty build folder; in run top-16 it took 81 minutes on both built levels. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
