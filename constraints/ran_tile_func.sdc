@@ -38,8 +38,9 @@ set_input_delay {*}$outside -max 450 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Leaf inputs arrive later in the flow
-# At the top each leaf input crosses up to 86 um of M7 from its pin on the die edge to the tile, inside the same
-# 400 ps budget, so the flow closes the tile's leaf inputs LEAF_INPUT_MARGIN earlier. Sign-off reads the budget.
+# At the top each leaf input passes the top's port buffer, and hold buffers where the top needs them, inside the
+# same 400 ps budget (with the die-edge pin plan it also crossed up to 86 um of M7), so the flow closes the tile's
+# leaf inputs LEAF_INPUT_MARGIN earlier. Sign-off reads the budget.
 set leaf_input_delay 400
 if {[info exists ::env(LEAF_INPUT_MARGIN)]} {
   set leaf_input_delay [expr {400 + $::env(LEAF_INPUT_MARGIN)}]

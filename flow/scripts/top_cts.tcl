@@ -132,9 +132,10 @@ lassign [::clock_arrival::measure core_clk] clock pins means
 set hub_mean [dict get $means slow]
 
 # Tiles with a tile on both sides in their stack
-# Their leaf wires cross one or two tiles to the die edge and take up to 86 ps of the leaf inputs' 400 ps at the
-# slow corner, so their registers are clocked TILE_INNER_OFFSET after the hub's mean. The outer tiles' die-edge
-# leaf wires are a few um long, so theirs stay at the mean, where the leaf inputs' hold is shortest.
+# With the die-edge pin plan their leaf wires cross one or two tiles to the die edge and take up to 86 ps of the
+# leaf inputs' 400 ps at the slow corner, so their registers are clocked TILE_INNER_OFFSET after the hub's mean; the
+# outer tiles' die-edge leaf wires are a few um long, so theirs stay at the mean, where the leaf inputs' hold is
+# shortest. With the channel plan every leaf wire is a few um long and TILE_INNER_OFFSET is 0.
 proc inner_tile {inst} {
   set box [$inst getBBox]
   set sides {}

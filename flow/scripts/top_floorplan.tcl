@@ -14,7 +14,8 @@ remove_buffers
 
 # Buffer the ports
 # Each leaf port keeps its buffer, which the global placement stage puts in the channel beside its tile pin
-# (top_leaf_buffers.tcl): the wire from the die edge then ends in the channel, where it can jog to the tile pin.
+# (top_leaf_buffers.tcl): the wire from the port pin (in the channel, or on the die edge with the die-edge plan)
+# then ends in the channel, where it can jog to the tile pin.
 buffer_ports
 set leaf_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {

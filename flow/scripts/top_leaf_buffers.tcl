@@ -1,13 +1,15 @@
 # Leaf port buffers beside their tile pins
 #
-# Every leaf port has a buffer between its die-edge pin and its tile pin. Left to the placer, the buffers of the
-# wires that cross the tiles went to the rows along the die edge, and the global router then ran each wire up M7
-# above its tile pin and jogged along the die edge on M6 to its pin, where three leaf edges already take nearly
-# every free M7 track (run top-12). Here each buffer is put in the rows beside its tile pin: on the M7 track of its
-# die pin for a wire that crosses the tiles, so that the wire runs straight from the channel to the die edge and
-# jogs to the tile pin in the channel, and beside the tile pin for the other pins. The next legalization moves
-# each buffer to the nearest free site. The port's own net is then left alone by the repairs, so that no repair
-# buffer of it goes back to the die edge.
+# Every leaf port has a buffer between its port pin and its tile pin, and each buffer is put in the rows beside its
+# tile pin. With the channel pin plan (LEAF_PIN_PLAN channel, the one in use), a leaf edge that faces another tile
+# has its port pins in the channel 2.5 um from the tile, so every buffer goes beside its tile pin. With the die-edge
+# plan (LEAF_PIN_PLAN die_edge, runs top-10 to top-13), left to the placer, the buffers of the wires that cross the
+# tiles went to the rows along the die edge, and the global router then ran each wire up M7 above its tile pin and
+# jogged along the die edge on M6 to its pin, where three leaf edges already take nearly every free M7 track (run
+# top-12); there a buffer of such a wire goes on the M7 track of its die pin, so that the wire runs straight from
+# the channel to the die edge and jogs to the tile pin in the channel. The next legalization moves each buffer to
+# the nearest free site. The port's own net is then left alone by the repairs, so that no repair buffer of it goes
+# back to the port pin.
 
 proc leaf_buffer_placement {} {
   set inset [dbu $::env(LEAF_BUFFER_INSET)]
