@@ -108,7 +108,8 @@ grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
   setup -6.8 ps at SS on five leaf inputs into clock-gate enables of tiles 2 and 3. Sign-off passes both by the
   tile's views. The tile's fast view has one clock-to-output table per output, 13 to 18 ps slower than the tile's
   shortest path, so the top's hold from tile outputs reads better by the view than flat; a fast view from the
-  shortest paths, or the top's hold repair held to flat timing on those paths, would close it. The flat port
+  shortest paths, or the top's hold repair held to flat timing on those paths, would close it (own timing of the
+  top with an early derate of 0.895 on the tile instances' arcs reads -4.8 ps on 35 endpoints). The flat port
   budgets count from a register 12.9 ps later than sign-off's, since the flat mean counts the tiles' registers too.
   Before run top-16, flat timing chose that register without wires, and its earlier hold figure (-48.2 ps on a
   leaf input, run top-15) came from that.
@@ -122,8 +123,12 @@ grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
   the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
 - No uninterrupted `make signoff` from an empty clone has run. The top's stages by hand, with 14 threads: tree 12
   min, routing stage 7 min and detailed route 57.5 min (run top-15), timing ECO 82 min over three attempts and the
-  threshold-voltage ECO with its extraction and the finish 2 min (run top-16); `make signoff` on the built levels then took 81 minutes.
-  The tile was last built in run tile-13.
+  threshold-voltage ECO with its extraction and the finish 2 min (run top-16); `make signoff` on the built levels
+  then took 81 minutes. The tile was last built in run tile-13. Release 1.0 has not been made: `signoff run
+  --release` has not run, and it waits for that uninterrupted run.
+- The tile's utilization at detailed placement is 63.48% of its free core against the own measure's 57% to 62%
+  (run tile-13), with the buffers of the placement stage's repairs; the outline is sized for 58.2% at global
+  placement.
 - Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; run tile-13's
   virus power is in the targets table.
 - The design review's case 31 (channel pins unreachable) is open. Sign-off's DRC ran on 168 of the top's 836
