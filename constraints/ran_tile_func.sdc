@@ -12,16 +12,28 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Drivers and loads
-# Timing views for the top are written without the clock's driver, which would count into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Timing views for the top are written without drivers, which the top times itself: the clock's would count into
+# every arc, and an input's into its setup and hold values (on run tile-13's views, about 9 ps more setup and 9 ps
+# less hold at leaf_rsp_valid[6] at the fast corner than flat timing read).
 if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers once the tree is built
+# The timing views count them from the clock's edge at the port instead: their setup and hold values are timed
+# from each input with the input delays set again, which OpenSTA can't do over a delay with a reference pin.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+# As at_mean_arrival does, the clock is propagated once the tree is built.
+if {[info exists ::env(TIMING_VIEW)]} {
+  set outside {-clock core_clk}
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks core_clk]
+  }
+} else {
+  set outside [at_mean_arrival core_clk]
+}
 
 # Hub port inputs
 set hub_inputs [get_ports {hub_req_valid hub_req_data[*] hub_rsp_credit}]
