@@ -12,6 +12,11 @@ FLAT_TILE_SPEF_slow ?= $(FLAT_SIGNOFF)/ran_tile/parasitics/SS.spef
 FLAT_TILE_SPEF_fast ?= $(FLAT_SIGNOFF)/ran_tile/parasitics/FF.spef
 FLAT_PHYSICAL_CELLS ?= TAPCELL* FILLER* DECAP*
 FLAT_CLOCKS ?= propagated
+# The top's hand-off constraints of each mode and corner, whose port delays count from the register that the top's
+# own timing chose, with each tile as its timing view. The committed constraints would choose it again from the
+# flat netlist, whose mean clock arrival counts the tiles' registers too: 478.0 ps at the slow corner on run
+# top-16, against 465.1 ps in sign-off, which moved every port budget 12.9 ps later.
+FLAT_SDC_FOLDER ?= $(BUILD)/ran_top/handoff
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
@@ -19,7 +24,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 # Run one corner and mode: $(1) mode, $(2) corner, $(3) output folder, $(4) tile netlist, $(5) tile SPEF, $(6) top SPEF
 define flat_run
 	mkdir -p $(3); \
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=constraints/ran_top_$(1).sdc \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(FLAT_SDC_FOLDER)/ran_top_$(1)_$(2).sdc \
 		FLAT_PLATFORM=$(FLAT_BUILD)/platform.tcl FLAT_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" FLAT_CLOCKS=$(FLAT_CLOCKS) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(6) FLAT_TILE_NETLIST=$(4) FLAT_TILE_SPEF=$(5) \
 		sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl \

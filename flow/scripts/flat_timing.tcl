@@ -121,14 +121,12 @@ foreach tile $tile_names {
 }
 
 # Read each level's parasitics
-# Read the SPEF files once and before the constraints, so that the register that the port delays refer to (the
-# SDC's at_mean_arrival) is chosen from the clock latencies with their wires. Read after the constraints, the files
-# left that choice to latencies without wires: on run top-15 the leaf ports' delays then counted from a register
-# at 355.6 ps at the slow corner, where sign-off's counted from one at 465.1 ps, and 3,097 endpoints behind the leaf
-# inputs read a hold miss of up to 48.2 ps. Read first, they give 478.0 ps there: the flat mean counts the tiles'
-# registers too, which sign-off's, with each tile as its timing view, does not. A second read_spef -path would add
-# a tile's wire capacitance again, so the files are not read again after the constraints. Each tile's file joins
-# its port nets to the top's networks, so the top's file comes first.
+# Read the SPEF files once and before the constraints. The constraints are the top's hand-off constraints, whose
+# port delays name the register that they count from; the committed constraints would choose it here from the
+# flat mean clock arrival, which counts the tiles' registers too (478.0 ps at the slow corner on run top-16, where
+# sign-off's reference, with each tile as its timing view, arrived at 465.1 ps). A second read_spef -path would
+# add a tile's wire capacitance again, so the files are not read again after the constraints. Each tile's file
+# joins its port nets to the top's networks, so the top's file comes first.
 progress "reading parasitics"
 read_spef $top_spef
 foreach tile $tile_names {
