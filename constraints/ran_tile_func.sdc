@@ -57,18 +57,29 @@ set leaf_input_delay 400
 if {[info exists ::env(LEAF_INPUT_MARGIN)]} {
   set leaf_input_delay [expr {400 + $::env(LEAF_INPUT_MARGIN)}]
 }
+# The leaf control inputs (response valid, request credit) also hold LEAF_CONTROL_HOLD_MARGIN less in the flow. At
+# the top, their budgets count from the top's reference register, which the tiles' late branches follow by more
+# than the tile's own reference: with the tile's views timed with their derates, run top-16's top read hold of
+# -17.2 ps at FF on tile 4's leaf_rsp_valid[6] (flat -17.5 ps), and its hold repair could not buffer those nets at
+# the top, since the same inputs reach clock-gate enables with +7 ps of setup at SS. Inside the tile the short
+# paths end on the pending and credit counters, with more than 240 ps of setup to spare at SS.
+set leaf_control_hold_delay 0
+if {[info exists ::env(LEAF_CONTROL_HOLD_MARGIN)]} {
+  set leaf_control_hold_delay [expr {-$::env(LEAF_CONTROL_HOLD_MARGIN)}]
+}
 
 # Leaf request ports
 set leaf_outputs [get_ports {leaf_req_valid[*] leaf_req_data[*]}]
 set_output_delay {*}$outside -max 400 $leaf_outputs
 set_output_delay {*}$outside -min 0 $leaf_outputs
 set_input_delay {*}$outside -max $leaf_input_delay [get_ports {leaf_req_credit[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {leaf_req_credit[*]}]
+set_input_delay {*}$outside -min $leaf_control_hold_delay [get_ports {leaf_req_credit[*]}]
 
 # Leaf response ports
 set leaf_inputs [get_ports {leaf_rsp_valid[*] leaf_rsp_data[*]}]
 set_input_delay {*}$outside -max $leaf_input_delay $leaf_inputs
-set_input_delay {*}$outside -min 0 $leaf_inputs
+set_input_delay {*}$outside -min $leaf_control_hold_delay [get_ports {leaf_rsp_valid[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {leaf_rsp_data[*]}]
 
 # Scan ports
 # The scan enable and the chains are timed at the functional clock here, so that the flow

@@ -25,6 +25,7 @@ $(ROUTE_TARGETS): export PORT_SKEW_LIMIT = 30
 $(ROUTE_TARGETS): export PORT_INPUTS = hub_req_* hub_rsp_credit leaf_* core_rst_n scan_in*
 $(ROUTE_TARGETS): export SETUP_MARGIN = 10
 $(ROUTE_TARGETS): export LEAF_INPUT_MARGIN = 50
+$(ROUTE_TARGETS): export LEAF_CONTROL_HOLD_MARGIN = 25
 # With chains in placement bands, a hold margin of 15 ps reached the buffer limit on the scan paths (RSZ-0060)
 # and 5 ps took 2,500 buffers (run tile-09). Chains stitched by clock-gate branch take 459 at 5 ps; 10 ps took
 # the global route's setup slack from +3.5 to -8.0 ps after repair, so hold is topped up by the ECO below.

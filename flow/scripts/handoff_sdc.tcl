@@ -9,7 +9,7 @@ set output $::env(HANDOFF_SDC)
 # Drop the flow's own settings of the constraints
 # Sign-off reads the committed files without them: no leaf input margin, the scan enable held in func mode and
 # the clock port's driver kept.
-foreach name {LEAF_INPUT_MARGIN SCAN_ENABLE_FREE TIMING_VIEW} {
+foreach name {LEAF_INPUT_MARGIN LEAF_CONTROL_HOLD_MARGIN SCAN_ENABLE_FREE TIMING_VIEW} {
   unset -nocomplain ::env($name)
 }
 
