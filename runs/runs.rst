@@ -397,3 +397,31 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 46,878
      - n/a
      - :doc:`top_16_eco_estimate`
+   * - top-17
+     - ran_top and ran_tile: own timing of runs tile-13 and top-16's databases with the tile's views written again
+       (setup and hold values with the derates and without input drivers, fast clock-to-output from the earliest
+       arrivals) and flat timing with the hand-off constraints; the top's timing ECO up to its repairs on the new
+       views
+     - own timing only, no stage built; by the new views the top reads what flat timing reads within 1 ps (setup
+       +8.0 ps at SS, hold -17.2 ps at FF on 2,167 endpoints); the ECO's hold repair leaves five leaf valid
+       inputs, mended by a 25 ps hold margin on the tile's leaf control inputs
+     - +8.0
+     - 0
+     - -17.2 (fast)
+     - n/a
+     - n/a
+     - 46,878
+     - n/a
+     - :doc:`top_17_views`
+   * - signoff-01
+     - ran_tile and ran_top: one ``make signoff`` from an empty clone of commit bdf7a37 and an empty build folder
+     - both levels to their hand-off views and every sign-off step in 4 h 12 min; SIGNOFF PASS at both levels,
+       the same figures as runs tile-13 and top-16; flat timing and the tile's utilization measure fail
+     - +15.1
+     - 0
+     - +4.2 (fast)
+     - 0
+     - 0 router
+     - 46,878
+     - 6,656.2
+     - :doc:`signoff_01_empty_clone`

@@ -15,25 +15,29 @@ tiles as black blocks on either side, and the leaf pins and their port buffers i
 
 `ran_tile` after routing (run tile-13), 180.9 x 36.18 um.
 
-**Status: both levels' sign-off runs say SIGNOFF PASS; the leaf pin plan and flat timing are open, and no
-uninterrupted `make signoff` from an empty clone has run.** Run tile-13 built the tile with the flow of commit
-ea0ddcc: SIGNOFF PASS, setup +19.8 ps and hold +6.1 ps. Run top-16 ran the top's timing ECO, a new
-threshold-voltage ECO and the finish again on run top-15's routed top, with the flow of commit 1eb443d, and then
-`make signoff` on both levels (81 minutes; the tile's stages were marked up to date, not built again). In that make
-the tile's sign-off said SIGNOFF PASS again and the top's failed only on its pending hold row, under which nothing
-failed any more; with the row removed, the top's sign-off run again says SIGNOFF PASS: setup +15.1 ps at SS, hold
-+4.2 ps at FF, slew, clock slew (58.7 ps at TT) and port-register skew (37.7 ps) within their limits. Run
-top-15's eight hold misses came from the timing ECO, which had timed a net split by its slew repair with the whole
-extracted wire; it now times every changed net by the placement estimate. Of that make's 18 steps three
-failed: the top's sign-off on the stale row, flat timing (func hold -6.7 ps at FF from tile 1's outputs into the
-hub, which the tile's fast view reads 13 to 18 ps too slow, and setup -6.8 ps at SS on five leaf inputs into tiles
-2 and 3), and the tile's utilization measure (63.5% against 57 to 62%). The 48 leaf ports that face
-another tile have their pins in the channels, not on the die edge, where chip integration cannot reach them. The
-RTL is frozen at commit 2949619.
+**Status: both levels' sign-off runs say SIGNOFF PASS in one uninterrupted `make signoff` from an empty clone; flat
+timing, the leaf pin plan and the tile's utilization measure are open, and no release has been made.** Run
+signoff-01 ran `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit bdf7a37 with an empty build folder,
+unattended, in 4 h 12 min on this 15-core machine: the tile to its hand-off views beside the top's synthesis and
+placement, the top from its clock tree to its hand-off views, both sign-off runs and every own step. It reproduced
+runs tile-13 and top-16 figure for figure: the tile SIGNOFF PASS (setup +19.8 ps at SS, hold +6.1 ps at FF), the
+top SIGNOFF PASS (setup +15.1 ps at SS, hold +4.2 ps at FF, clock slew 58.7 ps at TT, port-register skew 37.7 ps).
+Of its 18 steps two failed: the tile's utilization measure (63.5% against 57 to 62%) and flat timing. Flat timing
+fails because the tile's timing views, by which both sign-off runs judge the top, are optimistic for hold: OpenSTA's
+`write_timing_model` leaves the derates out of the setup and hold values, counts the input drivers into them and
+gives the fast view the latest clock-to-output arrivals (run top-17). Read with the top's hand-off constraints,
+flat timing of run signoff-01's netlists finds hold -17.5 ps at FF on 2,532 endpoints behind the leaf inputs and
+-3.4 ps at SS on 7 from tile 1's outputs; setup passes (+8.9 ps at SS). The commits after bdf7a37 rewrite the
+tile's views, read the hand-off constraints in flat timing and give the tile flow a 25 ps hold margin on the leaf
+control inputs; with the new views the top's own timing of run top-16 agrees with flat timing within 1 ps, but
+these changes have not run through `make signoff`, so the sign-off figures below are those of the old views. The
+48 leaf ports that face another tile have their pins in the channels, not on the die edge, where chip integration
+cannot reach them. The RTL is frozen at commit 2949619.
 
 ## Targets and results
 
-Figures come from runs tile-13 and top-16 (records in `runs/`), the sign-off command's with extracted parasitics
+Figures come from run signoff-01 (commit bdf7a37), which reproduced runs tile-13 and top-16 to the last digit
+shown, so the rows name those runs (records in `runs/`); they are the sign-off command's with extracted parasitics
 unless the row names an own script, at the slow corner (SS) for setup and the fast corner (FF) for hold. Rows that
 name an earlier run were not measured again.
 
@@ -65,7 +69,7 @@ name an earlier run were not measured again.
 | IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 1.73% VDD and 1.41% VSS; worst u_tile4's VDD at 2.45% | `make ir-map` in top-16 |
 | IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.45%; see the table below | `make ir-map-before`, `make ir-map` in top-16 |
 | DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO, routing and LVS pass, DRC passes (on 168 of 836 windows) | tile-13, top-16 |
-| Flat timing | slack at least 0 at both corners and modes | func setup -6.8 ps (SS, 5 leaf inputs into clock-gate enables of tiles 2 and 3); func hold -6.7 ps (FF, 70 endpoints) and -3.4 ps (SS, 7), all from tile 1's hub response registers into the hub; shift setup +800.9 ps, hold +15.2 ps (SS) and +0.5 ps (FF) | `make flat-timing` in top-16 |
+| Flat timing | slack at least 0 at both corners and modes | with the top's hand-off constraints: func setup +8.9 ps (SS); func hold -17.5 ps (FF, 2,532 endpoints behind the leaf inputs) and -3.4 ps (SS, 7 from tile 1's outputs); shift setup +800.9 ps, hold +1.3 ps (SS) and -17.5 ps (FF, 115); with the committed constraints, as `make signoff` ran it: func setup -6.8 ps (SS), hold -6.7 ps (FF) | `make flat-timing` in signoff-01 |
 
 The worst drop per instance at 1.25 times the virus power (111.0 mW at SS), VDD / VSS in percent, tile and top
 added, on run top-16's routed top and run tile-13's tile, with the virus activity of their final netlists and the
@@ -103,16 +107,18 @@ grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
   1,131 overflows after 50 iterations at best (run top-12). Those runs routed the tiles as cells, which, as run
   top-14 found, leaves a tile's edge pins in router cells that the tile blocks; that part of their overflow has a
   known cause and is the first thing to change in another attempt.
-- Flat timing fails in the functional mode (run top-16): hold -6.7 ps at FF on 70 endpoints and -3.4 ps at SS on 7,
-  all from tile 1's hub response registers (`u_tile1/u_root/hub_rsp_data[*]`) into the hub's response entries, and
-  setup -6.8 ps at SS on five leaf inputs into clock-gate enables of tiles 2 and 3. Sign-off passes both by the
-  tile's views. The tile's fast view has one clock-to-output table per output, 13 to 18 ps slower than the tile's
-  shortest path, so the top's hold from tile outputs reads better by the view than flat; a fast view from the
-  shortest paths, or the top's hold repair held to flat timing on those paths, would close it (own timing of the
-  top with an early derate of 0.895 on the tile instances' arcs reads -4.8 ps on 35 endpoints). The flat port
-  budgets count from a register 12.9 ps later than sign-off's, since the flat mean counts the tiles' registers too.
-  Before run top-16, flat timing chose that register without wires, and its earlier hold figure (-48.2 ps on a
-  leaf input, run top-15) came from that.
+- Flat timing fails (run signoff-01, read with the top's hand-off constraints): hold -17.5 ps at FF on 2,532
+  endpoints, leaf inputs into the tiles' late pending and credit counters, and -3.4 ps at SS on 7 from tile 1's hub
+  response registers into the hub; shift hold -17.5 ps at FF on 115. Sign-off passes them by the tile's views.
+  Run top-17 found three causes and changed the flow: the views' setup and hold values are timed again with the
+  derates and without input drivers, the fast view's clock-to-output tables are moved to the earliest arrivals,
+  and flat timing reads the hand-off constraints, whose reference register is sign-off's (the committed
+  constraints chose a register 12.9 ps later from the flat mean). With the new views the top's own timing reads
+  hold -17.2 ps at FF, as flat timing does; the top's hold repair mends the leaf data inputs (614 buffers) but not
+  five leaf valid inputs whose nets also reach clock-gate enables with +7 ps of setup, so the tile flow now holds
+  its leaf control inputs 25 ps longer (45 counter endpoints, with at least +242 ps of setup). None of this has run
+  through `make signoff`; the SS hold from tile outputs has no fix of its own, and the top's own hand-off views
+  keep the old limitations.
 - The timing ECO's router stops on DRT-1231 on pins of nets that the ECO did not touch (the same three pins in runs
   top-15 and top-16, two of them scan-enable pins); the stage takes those nets' wires off and starts again, and the
   third attempt reached zero violations (46 minutes in run top-16, after 6.5 and 29.5 minutes for the two stopped
@@ -121,11 +127,10 @@ grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
 - The leaf inputs `leaf_rsp_valid` of the inner tiles 2 and 3 have a window of a few ps between setup at SS and hold
   at FF; those tiles' clock pins arrive 15 to 18 ps after the hub's mean once routed, against 3 to 12 ps planned by
   the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
-- No uninterrupted `make signoff` from an empty clone has run. The top's stages by hand, with 14 threads: tree 12
-  min, routing stage 7 min and detailed route 57.5 min (run top-15), timing ECO 82 min over three attempts and the
-  threshold-voltage ECO with its extraction and the finish 2 min (run top-16); `make signoff` on the built levels
-  then took 81 minutes. The tile was last built in run tile-13. Release 1.0 has not been made: `signoff run
-  --release` has not run, and it waits for that uninterrupted run.
+- Release 1.0 has not been made: `signoff run --release` has not run on the top, whose flat timing is open. The
+  next `make signoff` from an empty clone, with the changed views and margin, must show the tile rebuilt with its
+  hold margin and the top's sign-off and flat timing against the new views; run signoff-01 took 4 h 12 min, of which
+  the top's timing ECO took 76 (two attempts stopped on DRT-1231).
 - The tile's utilization at detailed placement is 63.48% of its free core against the own measure's 57% to 62%
   (run tile-13), with the buffers of the placement stage's repairs; the outline is sized for 58.2% at global
   placement.
@@ -167,7 +172,7 @@ only, `rumur`.
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of each mode and corner with their port delays resolved, in `build/LEVEL/handoff` (about 1 and 4 minutes with one thread) |
 | `make ran_tile-handoff-reports`, `make ran_top-handoff-reports`, `make handoff-reports-bad` | the sign-off runs' timing reports, the IR map and the virus activity, copied into the hand-off folder; each fails on a report that is missing or was made from another database; and the tile's on a sign-off run that records another database, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | each level's hand-off views read in OpenSTA at every mode and corner and in KLayout, failing on any warning (about 1 and 2 minutes); and the same on constraints that name a port the tile lacks, which must fail |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. No run has timed it from an empty build folder; in run top-16 it took 81 minutes on both built levels. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. Run signoff-01 took 4 h 12 min from an empty clone and build folder. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
