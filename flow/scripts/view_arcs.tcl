@@ -15,10 +15,10 @@ proc table_value {loads values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# {port {setup_rising|hold_rising {rise|fall value}}}: each input's setup and hold values against the clock's edge
-# at its port, with the session's derates, from the worst path from each edge of the input. The clock's
-# uncertainty is set to 0 and every input's delays to 0 from the clock's edge, so that a hold slack S gives the
-# value -S and a setup slack S the value period - S.
+# {port {clock {setup_rising|hold_rising {rise|fall value}}}}: each input's setup and hold values against the
+# clock's edge at its port, with the session's derates, from the worst path from each edge of the input. The
+# clock's uncertainty is set to 0 and every input's delays to 0 from the clock's edge, so that a hold slack S gives
+# the value -S and a setup slack S the value period - S.
 proc derated_checks {clock} {
   set period [get_property [get_clocks $clock] period]
   set_clock_uncertainty 0 [get_clocks $clock]
@@ -35,7 +35,53 @@ proc derated_checks {clock} {
         }
         set slack [get_property [lindex $ends 0] slack]
         set value [expr {$side eq "min" ? -$slack : $period - $slack}]
-        dict set checks $name $check $edge $value
+        dict set checks $name $clock $check $edge $value
+      }
+    }
+  }
+  return $checks
+}
+
+# The same values as derated_checks, for a design whose input delays count from a reference pin, which OpenSTA
+# can't set again to 0 from the clock's edge, and which has too many inputs for a path search from each: every
+# clock's uncertainty is set to 0, each input's worst slack of each edge is its pin's slack with the delays as they
+# are, and its arrival at the input (the delay and the reference pin's latency) is taken out again, so that a hold
+# slack S at an input arrival A gives the value A - S and a setup slack S the value period - S - A. An input
+# without a clocked arrival (one constrained by a maximum delay only) gives no value; an input with arrivals of
+# two clocks is an error.
+proc arrival_checks {} {
+  foreach clock [all_clocks] {
+    set_clock_uncertainty 0 $clock
+  }
+  sta::find_timing
+  set checks {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+      foreach {side check} {min hold_rising max setup_rising} {
+        set arrivals {}
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) [v^] clk_src } [$path tag] -> clock]} {
+            dict lappend arrivals $clock [$path arrival]
+          }
+        }
+        $paths finish
+        if {![dict size $arrivals]} {
+          continue
+        }
+        if {[dict size $arrivals] > 1} {
+          error "arrival_checks: $name has arrivals of the clocks [dict keys $arrivals]"
+        }
+        set clock [sta::find_clock [lindex [dict keys $arrivals] 0]]
+        set related [get_full_name [lindex [get_property $clock sources] 0]]
+        set arrival [sta::time_sta_ui [tcl::mathfunc::$side {*}[lindex [dict values $arrivals] 0]]]
+        set slack [get_property $port slack_${side}_$edge]
+        set period [get_property $clock period]
+        set value [expr {$side eq "min" ? $arrival - $slack : $period - $slack - $arrival}]
+        dict set checks $name $related $check $edge $value
       }
     }
   }
@@ -57,13 +103,15 @@ proc earliest_arrivals {} {
 }
 
 # Rewrite the Liberty file in place.
-# - checks (from derated_checks): each input's setup_rising and hold_rising groups take its values, rise_constraint
-#   for the input's rise and fall_constraint for its fall. Every such group must have its value.
+# - checks (from derated_checks or arrival_checks): each input's setup_rising and hold_rising groups take the
+#   values of their related pin, rise_constraint for the input's rise and fall_constraint for its fall. Every such
+#   group must have its value, unless keep is given: a value that was not timed then stays as it was written, and
+#   is listed.
 # - earliest (from earliest_arrivals), when not empty: each output's rising_edge group gets its cell_rise and
 #   cell_fall tables moved so that at the output's load in the session they give its earliest arrival of that
 #   edge. Every clocked output must be in it.
-# Returns {checks rewritten, clock-to-output groups rewritten}.
-proc rewrite_timing_view {file checks earliest} {
+# Returns {checks rewritten, clock-to-output groups rewritten, values kept as {pin related_pin kind edge}}.
+proc rewrite_timing_view {file checks earliest {untimed error}} {
   set stream [open $file r]
   set lines [split [read $stream] "\n"]
   close $stream
@@ -73,6 +121,7 @@ proc rewrite_timing_view {file checks earliest} {
   set depth 0
   set check_count 0
   set output_count 0
+  set kept {}
   foreach line $lines {
     if {$depth == 0} {
       if {[regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> name]} {
@@ -92,8 +141,10 @@ proc rewrite_timing_view {file checks earliest} {
       continue
     }
     set kind ""
+    set related ""
     foreach entry $block {
       regexp {^\s*timing_type : (\w+);\s*$} $entry -> kind
+      regexp {^\s*related_pin : "([^"]+)";\s*$} $entry -> related
     }
     if {$kind in {setup_rising hold_rising}} {
       set table ""
@@ -102,10 +153,13 @@ proc rewrite_timing_view {file checks earliest} {
         regexp {^\s*(rise_constraint|fall_constraint)\(} $entry -> table
         if {$table ne "" && [regexp {^(\s*values\(")([^",]*)("\);\s*)$} $entry -> head value tail]} {
           set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
-          if {![dict exists $checks $pin $kind $edge]} {
-            error "rewrite_timing_view: no timed $kind value for the $edge of $pin"
+          if {[dict exists $checks $pin $related $kind $edge]} {
+            set entry "$head[format %.5f [dict get $checks $pin $related $kind $edge]]$tail"
+          } elseif {$untimed eq "keep"} {
+            lappend kept [list $pin $related $kind $edge]
+          } else {
+            error "rewrite_timing_view: no timed $kind value against $related for the $edge of $pin"
           }
-          set entry "$head[format %.5f [dict get $checks $pin $kind $edge]]$tail"
           lappend found $edge
           set table ""
         }
@@ -171,5 +225,5 @@ proc rewrite_timing_view {file checks earliest} {
   set stream [open $file w]
   puts -nonewline $stream [join $output "\n"]
   close $stream
-  return [list $check_count $output_count]
+  return [list $check_count $output_count $kept]
 }
