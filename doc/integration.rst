@@ -218,16 +218,17 @@ Known limitations
   reaches them from outside the block, so the block cannot be connected to the packet pipelines as handed over.
   A plan with every leaf pin on the die edge was built and did not route (see the specification's Floorplan
   section). Either that plan or a change of the layer rules, such as signal gaps in the M8 mesh, is needed.
-* The hand-off timing views of both levels are written by OpenSTA's ``write_timing_model``, which times setup and
-  hold values without the derates and with the inputs' driving cells, and gives each output one clock-to-output
-  table from its latest arrival. With the tile as such a view, the top's sign-off in run signoff-01 passes hold
-  where flat timing of the same netlists, read with the top's hand-off constraints, finds -17.5 ps at FF on 2,532
-  endpoints behind the leaf inputs and -3.4 ps at SS on 7 from tile 1's outputs (run top-17 gives the cause). The
-  tile's view script now times those values again with the derates and without drivers, and moves the fast
-  view's clock-to-output tables to the earliest arrivals; that change, and the tile flow's 25 ps hold margin on
-  the leaf control inputs that goes with it, have not yet run through ``make signoff``, so the views handed over
-  with run signoff-01 are the old ones. The top's own views (``ran_top_*.lib``) still have all three limitations.
-  Time hold on paths through these views flat, with the netlists and SPEF files, where it matters.
+* The hand-off timing views of both levels (``ran_tile_*.lib``, ``ran_top_*.lib``) start from OpenSTA's
+  ``write_timing_model``, and the view scripts (``flow/scripts/views.tcl``, ``flow/scripts/top_views.tcl``) rewrite
+  two of its values: every setup and hold value is timed again with the derates and without an input driving cell,
+  and the fast view's clock-to-output tables are moved to each output's earliest arrival. Two limitations remain.
+  The slow and typical views give each output one clock-to-output table, from its latest arrival, so hold checked
+  at those corners on a path that starts at a view's output is optimistic by the spread between the output's
+  earliest and latest arrival (OpenSTA keeps one of two timing groups of the same kind between the same pins, so a
+  second table from the earliest arrivals is not possible). And the top's values for ``core_rst_n`` and
+  ``host_rst_n`` come from their maximum delays, not from a clock's input delay, so the view script leaves them as
+  ``write_timing_model`` wrote them and lists them in its log. Time hold on paths through these views flat, with the
+  netlists and SPEF files, where it matters.
 * The SRAMs are the kit's abstract models. Their power is counted as 3 mW each, an estimate, and their timing and
   BIST results rest on the behavioral models.
 * The state of sign-off at the release commit, with each open item and its figure, is in the README and in

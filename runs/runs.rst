@@ -425,3 +425,28 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 46,878
      - 6,656.2
      - :doc:`signoff_01_empty_clone`
+   * - signoff-02
+     - ran_tile and ran_top: ``make signoff`` from an empty clone of commit 3fed39a and an empty build folder
+     - ended in the top's detailed route when the machine stopped; the tile's part as in run signoff-03 (SIGNOFF
+       PASS, and ``--release`` passed); the top after global route's repair at setup +5.3 ps (SS) and hold +7.5 ps
+       (FF) by its own timing, with 3,426 hold buffers
+     - +5.3
+     - n/a
+     - +7.5 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`signoff_03_empty_clone`
+   * - signoff-03
+     - ran_tile and ran_top: one ``make signoff`` from an empty clone of commit a4f51b5 and an empty build folder
+     - tile part: SIGNOFF PASS and ``--release`` SIGNOFF PASS; the utilization measure fails; the top's part was
+       running when this row was written
+     - +10.7 (tile)
+     - 0
+     - +8.1 (tile, fast)
+     - n/a
+     - 0 router (tile)
+     - 26,430 (tile)
+     - 4,338.8 (tile)
+     - :doc:`signoff_03_empty_clone`

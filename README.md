@@ -13,7 +13,7 @@ tiles as black blocks on either side, and the leaf pins and their port buffers i
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
-`ran_tile` after routing (run tile-13), 180.9 x 36.18 um.
+`ran_tile` after routing (run signoff-03, commit a4f51b5), 180.9 x 36.18 um.
 
 **Status: both levels' sign-off runs say SIGNOFF PASS in one uninterrupted `make signoff` from an empty clone; flat
 timing, the leaf pin plan and the tile's utilization measure are open, and no release has been made.** Run
@@ -30,7 +30,10 @@ flat timing of run signoff-01's netlists finds hold -17.5 ps at FF on 2,532 endp
 -3.4 ps at SS on 7 from tile 1's outputs; setup passes (+8.9 ps at SS). The commits after bdf7a37 rewrite the
 tile's views, read the hand-off constraints in flat timing and give the tile flow a 25 ps hold margin on the leaf
 control inputs; with the new views the top's own timing of run top-16 agrees with flat timing within 1 ps, but
-these changes have not run through `make signoff`, so the sign-off figures below are those of the old views. The
+the sign-off figures below are those of the old views. Run signoff-03, one `make signoff` from an empty clone of
+commit a4f51b5 (these changes, and the top's views timed the same way), has run its tile part: the tile says SIGNOFF
+PASS (setup +10.7 ps at SS, hold +8.1 ps at FF) and `signoff run --release` passes on it; its top part had not
+ended at this commit (record in `runs/`). The
 48 leaf ports that face another tile have their pins in the channels, not on the die edge, where chip integration
 cannot reach them. The RTL is frozen at commit 2949619.
 
