@@ -440,8 +440,10 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - :doc:`signoff_03_empty_clone`
    * - signoff-03
      - ran_tile and ran_top: one ``make signoff`` from an empty clone of commit a4f51b5 and an empty build folder
-     - tile part: SIGNOFF PASS and ``--release`` SIGNOFF PASS; the utilization measure fails; the top's part was
-       running when this row was written
+     - failed after 4 h 41 min: the tile says SIGNOFF PASS and passes ``--release`` (utilization measure fails);
+       the top's timing ECO stopped on DRT-1231 in all three attempts, each on another hub scan pin, so the top's
+       sign-off and the own steps on it did not run; the top after the ECO's repairs read setup +10.0 ps (SS) and
+       hold +6.3 ps (FF) by its own timing
      - +10.7 (tile)
      - 0
      - +8.1 (tile, fast)

@@ -15,8 +15,9 @@ tiles as black blocks on either side, and the leaf pins and their port buffers i
 
 `ran_tile` after routing (run signoff-03, commit a4f51b5), 180.9 x 36.18 um.
 
-**Status: both levels' sign-off runs say SIGNOFF PASS in one uninterrupted `make signoff` from an empty clone; flat
-timing, the leaf pin plan and the tile's utilization measure are open, and no release has been made.** Run
+**Status: both levels' sign-off runs say SIGNOFF PASS in one uninterrupted `make signoff` from an empty clone of
+commit bdf7a37 (run signoff-01); flat timing, the leaf pin plan and the tile's utilization measure are open, the
+later run signoff-03 of the corrected views stopped in the top's timing ECO, and no release has been made.** Run
 signoff-01 ran `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit bdf7a37 with an empty build folder,
 unattended, in 4 h 12 min on this 15-core machine: the tile to its hand-off views beside the top's synthesis and
 placement, the top from its clock tree to its hand-off views, both sign-off runs and every own step. It reproduced
@@ -31,9 +32,10 @@ flat timing of run signoff-01's netlists finds hold -17.5 ps at FF on 2,532 endp
 tile's views, read the hand-off constraints in flat timing and give the tile flow a 25 ps hold margin on the leaf
 control inputs; with the new views the top's own timing of run top-16 agrees with flat timing within 1 ps, but
 the sign-off figures below are those of the old views. Run signoff-03, one `make signoff` from an empty clone of
-commit a4f51b5 (these changes, and the top's views timed the same way), has run its tile part: the tile says SIGNOFF
-PASS (setup +10.7 ps at SS, hold +8.1 ps at FF) and `signoff run --release` passes on it; its top part had not
-ended at this commit (record in `runs/`). The
+commit a4f51b5 (these changes, and the top's views timed the same way), failed after 4 h 41 min: the tile says
+SIGNOFF PASS (setup +10.7 ps at SS, hold +8.1 ps at FF) and `signoff run --release` passes on it, but the top's
+timing ECO stopped on DRT-1231 in each of its three attempts, on another hub scan pin each time, so the top's
+sign-off, flat timing and the own steps on the top did not run on the new views (record in `runs/`). The
 48 leaf ports that face another tile have their pins in the channels, not on the die edge, where chip integration
 cannot reach them. The RTL is frozen at commit 2949619.
 
@@ -123,17 +125,22 @@ grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
   through `make signoff`; the SS hold from tile outputs has no fix of its own, and the top's own hand-off views
   keep the old limitations.
 - The timing ECO's router stops on DRT-1231 on pins of nets that the ECO did not touch (the same three pins in runs
-  top-15 and top-16, two of them scan-enable pins); the stage takes those nets' wires off and starts again, and the
+  top-15, top-16 and signoff-01, two of them scan-enable pins; three others in run signoff-03, where three attempts
+  were not enough); the stage takes those nets' wires off and starts again, and the
   third attempt reached zero violations (46 minutes in run top-16, after 6.5 and 29.5 minutes for the two stopped
   attempts). No instance or fill cell near those pins changes in the ECO, and the pins' own nets keep the wires of
   the first detailed route; the cause lies in the router's access search on a routed database and was not found.
 - The leaf inputs `leaf_rsp_valid` of the inner tiles 2 and 3 have a window of a few ps between setup at SS and hold
   at FF; those tiles' clock pins arrive 15 to 18 ps after the hub's mean once routed, against 3 to 12 ps planned by
   the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
-- Release 1.0 has not been made: `signoff run --release` has not run on the top, whose flat timing is open. The
-  next `make signoff` from an empty clone, with the changed views and margin, must show the tile rebuilt with its
-  hold margin and the top's sign-off and flat timing against the new views; run signoff-01 took 4 h 12 min, of which
-  the top's timing ECO took 76 (two attempts stopped on DRT-1231).
+- Release 1.0 has not been made: `signoff run --release` passed on the tile (run signoff-03) and has not run on
+  the top, whose flat timing is open. Run signoff-03 (commit a4f51b5, the changed views and margin) did not reach
+  the top's sign-off: with the new views the top inserted 3,162 hold buffers at the tree and 3,426 at global route
+  (1,688 and 2,687 with the old views), its timing ECO changed 455 instances, and the ECO's router stopped on
+  DRT-1231 in all three attempts, on `u_hub.u_rsp_merge.local_value[1]$_DFF_P_/SE`, then
+  `u_hub.u_host_if.u_request_fifo.g_entry[1].entry_data[56]$_DFF_P_/SI`, then
+  `u_hub.u_tag_check.out_data[60]$_DFF_P_/SI`; the stage finds one such pin per attempt of about 40 minutes. The
+  pins that the router refuses must be found before the ECO routes, so that one attempt routes.
 - The tile's utilization at detailed placement is 63.48% of its free core against the own measure's 57% to 62%
   (run tile-13), with the buffers of the placement stage's repairs; the outline is sized for 58.2% at global
   placement.
