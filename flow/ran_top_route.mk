@@ -100,6 +100,12 @@ $(TOP_ROUTE_TARGETS): private export ECO_HOLD_MARGIN = 20
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_SETUP_MARGIN = 12
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_HOLD_MARGIN = 8
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export DROUTE_END_ITER = $(TOP_ECO_DROUTE_END_ITER)
+# The timing ECO routes the whole level afresh after its repairs (flow/scripts/eco.tcl, ECO_REROUTE): carrying on
+# from the routed database, its router stopped on DRT-1231 in the first attempt of every run since top-15, and in
+# all three attempts of run signoff-03. ECO_REROUTE=changed keeps the unchanged nets' wires.
+TOP_ECO_REROUTE ?= all
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.signature: private export ECO_REROUTE = $(TOP_ECO_REROUTE)
+$(TOP_BUILD)/eco.signature: private SIGNATURE_VALUES = TOP_ECO_REROUTE
 
 # Finish
 $(TOP_ROUTE_TARGETS): private export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

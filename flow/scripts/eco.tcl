@@ -141,6 +141,21 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
     puts "ECO takes the wires off [$net getName] too, for $name without access point in an earlier attempt"
   }
 }
+# ECO_REROUTE all takes the wires off every net but the supplies, so that the router routes the whole level afresh
+# on its guides. By the router's source, a net that keeps its wires goes through its search and repair from the
+# first iteration, which takes each pin that an end of the net's wires touches in a worker and stops on DRT-1231
+# when none of that pin's access points lies in that worker: runs top-15, top-16, signoff-01 and signoff-03
+# stopped so on six pins of nets that the ECO did not touch, one pin per attempt of 6 to 42 minutes. A net without wires is routed from its access
+# points as in the routing stage, which has not stopped on DRT-1231 in any run.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+  puts "ECO takes the wires off every signal and clock net, to route the level afresh"
+} elseif {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "changed"} {
+  error "ECO: ECO_REROUTE is '$::env(ECO_REROUTE)', not 'changed' or 'all'"
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -153,7 +168,7 @@ set_master_type BLOCK
 puts "repair: [elapsed $start]"
 report_cell_figures eco
 
-# Route the changed nets; the router keeps the other nets' wires and works on their markers too
+# Route the nets without wires; the router keeps the other nets' wires and works on their markers too
 set start [clock seconds]
 detailed_route -output_drc $::env(ROUTE_REPORTS)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $::env(DROUTE_END_ITER)
