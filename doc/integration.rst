@@ -227,10 +227,10 @@ Known limitations
   earliest and latest arrival (OpenSTA keeps one of two timing groups of the same kind between the same pins, so a
   second table from the earliest arrivals is not possible). And the top's values for ``core_rst_n`` and
   ``host_rst_n`` come from their maximum delays, not from a clock's input delay, so the view script leaves them as
-  ``write_timing_model`` wrote them and lists them in its log. The views of the last complete ``make signoff``
-  (run signoff-01, commit bdf7a37) predate this rewrite, and the run of the rewritten views (run signoff-03) stopped
-  in the top's timing ECO, so no hand-off of the top has been built with them yet. Time hold on paths through these views flat, with the
-  netlists and SPEF files, where it matters.
+  ``write_timing_model`` wrote them and lists them in its log. Run signoff-04 (commit 10cc151) built both levels'
+  hand-off views this way, and flat timing of its netlists passes with the hand-off constraints (worst func hold
+  +2.7 ps at FF, worst func setup +6.2 ps at SS, both on leaf inputs). Time hold on paths through these views flat,
+  with the netlists and SPEF files, where it matters.
 * The SRAMs are the kit's abstract models. Their power is counted as 3 mW each, an estimate, and their timing and
   BIST results rest on the behavioral models.
 * The state of sign-off at the release commit, with each open item and its figure, is in the README and in

@@ -452,3 +452,18 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 26,430 (tile)
      - 4,338.8 (tile)
      - :doc:`signoff_03_empty_clone`
+   * - signoff-04
+     - ran_tile and ran_top: ``make signoff`` from an empty clone of commit 10cc151 (the timing ECO routes the top
+       afresh) and an empty build folder, in two makes (the first, with a flag pair that the sign-off command
+       refuses, was stopped after 1 h 37 min)
+     - both levels to their hand-off views in 4 h 28 min; SIGNOFF PASS at both levels, flat timing passes, the
+       tile's utilization measure fails; the ECO routed in one attempt to zero violations; ``--release`` passes
+       on the tile; not yet run on the top
+     - +12.1
+     - 0
+     - +5.1 (fast)
+     - 0
+     - 0 router
+     - 49,188
+     - 6,818.6
+     - :doc:`signoff_04_empty_clone`

@@ -3,18 +3,18 @@ ran_tile,bench_rsp_latency_cycles,4
 ran_tile,bench_rsp_per_kcycle,1000
 ran_tile,bench_virus_end_ns,104
 ran_tile,bench_virus_start_ns,92
-ran_tile,cell_area_um2,4331.76
+ran_tile,cell_area_um2,4338.83
 ran_tile,core_area_um2,6311.68
 ran_tile,die_area_um2,6544.96
 ran_tile,excepted_endpoints,0
 ran_tile,exceptions,1
-ran_tile,hold_slack_ns,0.006126
+ran_tile,hold_slack_ns,0.008053
 ran_tile,period_ns,1
-ran_tile,power_mw,9.44301
-ran_tile,setup_slack_ns,0.019753
+ran_tile,power_mw,9.45368
+ran_tile,setup_slack_ns,0.010675
 ran_tile,synth_cells,21609
 ran_tile,timed_endpoints,31161
-ran_tile,wire_length_um,199582
+ran_tile,wire_length_um,199709
 ran_top,bench_virus_cycles,300
 ran_top,bench_virus_end_ns,1016
 ran_top,bench_virus_host_responses_per_cycle,0.427
@@ -37,16 +37,16 @@ ran_top,bench_virus_tile6_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile6_responses_per_cycle,0.053
 ran_top,bench_virus_tile7_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile7_responses_per_cycle,0.053
-ran_top,cell_area_um2,6656.19
+ran_top,cell_area_um2,6818.61
 ran_top,core_area_um2,78488.9
 ran_top,die_area_um2,78955.4
 ran_top,excepted_endpoints,1028
 ran_top,exceptions,14
-ran_top,hold_slack_ns,0.004223
+ran_top,hold_slack_ns,0.00505
 ran_top,max_delays_ns,1
 ran_top,period_ns,1
-ran_top,power_mw,141.916
-ran_top,setup_slack_ns,0.015082
+ran_top,power_mw,141.862
+ran_top,setup_slack_ns,0.012138
 ran_top,synth_cells,27370
 ran_top,timed_endpoints,60738
-ran_top,wire_length_um,386952
+ran_top,wire_length_um,387628

@@ -8,90 +8,82 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 <img src="doc/images/ran_top_routed.png" width="600" alt="ran_top after detailed routing">
 
-`ran_top` after detailed routing, the timing ECO and the threshold-voltage ECO (run top-16), 431.9 x 182.8 um: the routed hub column in the middle, the eight
+`ran_top` after detailed routing, the timing ECO and the threshold-voltage ECO (run signoff-04, commit 10cc151), 431.9 x 182.8 um: the routed hub column in the middle, the eight
 tiles as black blocks on either side, and the leaf pins and their port buffers in the channels between them.
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
-`ran_tile` after routing (run signoff-03, commit a4f51b5), 180.9 x 36.18 um.
+`ran_tile` after routing (run signoff-03, commit a4f51b5; run signoff-04 built the same tile), 180.9 x 36.18 um.
 
-**Status: both levels' sign-off runs say SIGNOFF PASS in one uninterrupted `make signoff` from an empty clone of
-commit bdf7a37 (run signoff-01); flat timing, the leaf pin plan and the tile's utilization measure are open, the
-later run signoff-03 of the corrected views stopped in the top's timing ECO, and no release has been made.** Run
-signoff-01 ran `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit bdf7a37 with an empty build folder,
-unattended, in 4 h 12 min on this 15-core machine: the tile to its hand-off views beside the top's synthesis and
-placement, the top from its clock tree to its hand-off views, both sign-off runs and every own step. It reproduced
-runs tile-13 and top-16 figure for figure: the tile SIGNOFF PASS (setup +19.8 ps at SS, hold +6.1 ps at FF), the
-top SIGNOFF PASS (setup +15.1 ps at SS, hold +4.2 ps at FF, clock slew 58.7 ps at TT, port-register skew 37.7 ps).
-Of its 18 steps two failed: the tile's utilization measure (63.5% against 57 to 62%) and flat timing. Flat timing
-fails because the tile's timing views, by which both sign-off runs judge the top, are optimistic for hold: OpenSTA's
-`write_timing_model` leaves the derates out of the setup and hold values, counts the input drivers into them and
-gives the fast view the latest clock-to-output arrivals (run top-17). Read with the top's hand-off constraints,
-flat timing of run signoff-01's netlists finds hold -17.5 ps at FF on 2,532 endpoints behind the leaf inputs and
--3.4 ps at SS on 7 from tile 1's outputs; setup passes (+8.9 ps at SS). The commits after bdf7a37 rewrite the
-tile's views, read the hand-off constraints in flat timing and give the tile flow a 25 ps hold margin on the leaf
-control inputs; with the new views the top's own timing of run top-16 agrees with flat timing within 1 ps, but
-the sign-off figures below are those of the old views. Run signoff-03, one `make signoff` from an empty clone of
-commit a4f51b5 (these changes, and the top's views timed the same way), failed after 4 h 41 min: the tile says
-SIGNOFF PASS (setup +10.7 ps at SS, hold +8.1 ps at FF) and `signoff run --release` passes on it, but the top's
-timing ECO stopped on DRT-1231 in each of its three attempts, on another hub scan pin each time, so the top's
-sign-off, flat timing and the own steps on the top did not run on the new views (record in `runs/`). The
-48 leaf ports that face another tile have their pins in the channels, not on the die edge, where chip integration
-cannot reach them. The RTL is frozen at commit 2949619.
+**Status: both levels say SIGNOFF PASS, with flat timing passing, in run signoff-04, `make signoff` from an empty
+clone of commit 10cc151; `signoff run --release` passes on the tile and was not yet run on the top. Open: the tile's utilization
+measure, the leaf pins in the channels, and the fact that this run took two makes.** Run signoff-04 built both
+levels from an empty build folder on this 15-core machine: a first `make signoff` was started with
+`SIGNOFF_FLAGS="--record --release"`, which the sign-off command refuses (a release compares with the record and
+may not write it), and was stopped after 1 h 37 min in the top's detailed route; `make signoff
+SIGNOFF_FLAGS=--record` then went on in the same build folder from the stages the first had finished and ran every
+step, 4 h 28 min in all. The tile says SIGNOFF PASS (setup +10.7 ps at SS, hold +8.1 ps at FF), the top SIGNOFF
+PASS (setup +12.1 ps at SS, hold +5.1 ps at FF, clock slew 45.0 ps at TT, port-register skew 24.4 ps), and flat
+timing of the top with all eight tiles as logic passes at both corners and modes (func setup +6.2 ps at SS, hold
++2.7 ps at FF). Of the 18 steps only the tile's utilization measure failed (63.5% against 57 to 62%). Commit
+10cc151 makes the top's timing ECO route the whole level afresh after its repairs: carrying on from the routed
+database, its router had stopped on DRT-1231 in every run since top-15, and in all three attempts of run
+signoff-03; routed afresh, it reached zero violations in one attempt of 53 minutes. The 48 leaf ports that face
+another tile have their pins in the channels, not on the die edge, where chip integration cannot reach them. The
+RTL is frozen at commit 2949619.
 
 ## Targets and results
 
-Figures come from run signoff-01 (commit bdf7a37), which reproduced runs tile-13 and top-16 to the last digit
-shown, so the rows name those runs (records in `runs/`); they are the sign-off command's with extracted parasitics
-unless the row names an own script, at the slow corner (SS) for setup and the fast corner (FF) for hold. Rows that
-name an earlier run were not measured again.
+Figures come from run signoff-04 (commit 10cc151; record in `runs/`), whose tile equals run signoff-03's figure for
+figure; they are the sign-off command's with extracted parasitics unless the row names an own script, at the slow
+corner (SS) for setup and the fast corner (FF) for hold. Rows that name an earlier run were not measured again.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile +19.8 ps (SS), +146.2 ps (TT), +214.9 ps (FF); top +15.1 ps (SS), +194.9 ps (TT), +290.7 ps (FF) | tile-13, top-16 |
-| Hold | at every corner | tile +6.1 ps at FF, +15.5 ps at TT, +27.8 ps at SS; top +4.2 ps at FF, +15.2 ps at TT, +16.1 ps at SS | tile-13, top-16 |
-| Shift mode | setup and hold | tile setup +5,469 ps, top +322.9 ps; hold as in func at both levels | tile-13, top-16 |
-| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early; at the top every leaf input meets hold and setup (by the tile's views) | tile-12, top-16 |
-| Slew | Liberty limits | none over at either level | tile-13, top-16 |
-| Clock slew | 60 ps | tile 28.1 ps; top 58.7 ps at TT (at most 60) | tile-13, top-16 |
-| Port-register skew | sign-off's clock check | tile 20.3 ps; top 37.7 ps (at most 50) | tile-13, top-16 |
-| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,334 placed and routed with tree and hold buffers (398 at the tree, 649 at global route) | tile-13 |
-| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 46,878 routed, with 12,608 leaf port buffers and 1,688 hold buffers at the tree, 2,687 at global route and 359 in the timing ECO | top-16 |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile +10.7 ps (SS), +143.9 ps (TT), +213.3 ps (FF); top +12.1 ps (SS), +194.9 ps (TT), +282.8 ps (FF) | signoff-04 |
+| Hold | at every corner | tile +8.1 ps at FF, +15.2 ps at TT, +27.3 ps at SS; top +5.1 ps at FF, +16.0 ps at TT, +24.5 ps at SS | signoff-04 |
+| Shift mode | setup and hold | tile setup +5,464 ps, top +312.0 ps; hold as in func at both levels | signoff-04 |
+| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early (tile-12); at the top every leaf input meets setup and hold by the tile's views and in flat timing, whose worst paths start at leaf inputs (setup +6.2 ps at SS into a clock-gate enable of tile 2, hold +2.7 ps at FF) | tile-12, signoff-04 |
+| Slew | Liberty limits | none over at either level | signoff-04 |
+| Clock slew | 60 ps | tile 25.5 ps; top 45.0 ps at TT | signoff-04 |
+| Port-register skew | sign-off's clock check | tile 20.8 ps; top 24.4 ps (at most 50) | signoff-04 |
+| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,430 placed and routed with tree and hold buffers (93 at the tree, 135 at global route) | signoff-04 |
+| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 49,188 routed, with 12,608 leaf port buffers and 3,162 hold buffers at the tree, 3,426 at global route and 425 in the timing ECO | signoff-04 |
 | Leaf pins | on the die edge | 3,152 on M5 on the die edge; 9,456 on M7 in the channels, a listed miss (the die-edge plan did not route, runs top-10 to top-13) | top-14, `make ran_top-check-pins` |
-| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at global placement, 63.5% at detailed placement (own measure: over its 62% window, listed), 69.0% routed | tile-13 |
-| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | top-14, tile-13 |
+| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at global placement, 63.5% at detailed placement (own measure: over its 62% window, listed), 69.1% routed | signoff-04 |
+| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | signoff-04 |
 | Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-14 |
-| SLVT share | at most 28% of cells | tile 14.9%, top 8.0% (routed) | `make measure-final` in top-16 |
-| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels | `make scan` in top-16 |
-| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | tile-13 |
-| Response latency, leaf port to hub port | at most 7 cycles | 4 | tile-13 |
+| SLVT share | at most 28% of cells | tile 14.8%, top 7.6% (routed) | `make measure-final` in signoff-04 |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels | `make scan` in signoff-04 |
+| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | signoff-04 |
+| Response latency, leaf port to hub port | at most 7 cycles | 4 | signoff-04 |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 100% (tile-13); top passes (sign-off, top-16) | tile-13, top-16 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | tile-13, top-16 |
-| Power | at the workload | tile 9.44 mW; top 141.9 mW over the virus window with each tile at 11.3 mW | tile-13, top-16 |
-| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.80% | tile-13, top-16 |
-| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 111.0 mW at SS: tiles 9.62 mW each, hub cells 19.0 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in top-16 |
-| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.45% VDD and 2.23 to 2.37% VSS; hub 1.73% VDD and 1.41% VSS; worst u_tile4's VDD at 2.45% | `make ir-map` in top-16 |
-| IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.45%; see the table below | `make ir-map-before`, `make ir-map` in top-16 |
-| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO, routing and LVS pass, DRC passes (on 168 of 836 windows) | tile-13, top-16 |
-| Flat timing | slack at least 0 at both corners and modes | with the top's hand-off constraints: func setup +8.9 ps (SS); func hold -17.5 ps (FF, 2,532 endpoints behind the leaf inputs) and -3.4 ps (SS, 7 from tile 1's outputs); shift setup +800.9 ps, hold +1.3 ps (SS) and -17.5 ps (FF, 115); with the committed constraints, as `make signoff` ran it: func setup -6.8 ps (SS), hold -6.7 ps (FF) | `make flat-timing` in signoff-01 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 100%; top passes | signoff-04 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | signoff-04 |
+| Power | at the workload | tile 9.45 mW; top 141.9 mW over the virus window with each tile at 11.3 mW | signoff-04 |
+| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.79% | signoff-04 |
+| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 111.1 mW at SS: tiles 77.1 mW together, hub cells 19.0 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in signoff-04 |
+| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.46% VDD and 2.23 to 2.37% VSS; hub 1.79% VDD and 1.41% VSS; worst u_tile4's VDD at 2.46% | `make ir-map` in signoff-04 |
+| IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.46%; see the table below | `make ir-map-before`, `make ir-map` in signoff-04 |
+| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO's fresh route, routing and LVS pass, DRC passes (on 168 of 836 windows) | signoff-04 |
+| Flat timing | slack at least 0 at both corners and modes | with the top's hand-off constraints: func setup +6.2 ps (SS), +283.9 ps (FF); func hold +18.9 ps (SS), +2.7 ps (FF); shift setup +808.7 ps (SS), hold +29.9 ps (SS) and +9.0 ps (FF) | `make flat-timing` in signoff-04 |
 
-The worst drop per instance at 1.25 times the virus power (111.0 mW at SS), VDD / VSS in percent, tile and top
-added, on run top-16's routed top and run tile-13's tile, with the virus activity of their final netlists and the
-routed tile's view. "First grid" is run top-04's grid, rebuilt on the routed top by `make ir-map-before`; "Final
-grid" is the top's own grid, `make ir-map`. The limit is 3% on each rail.
+The worst drop per instance at 1.25 times the virus power (111.1 mW at SS), VDD / VSS in percent, tile and top
+added, on run signoff-04's routed top and tile, with the virus activity of their final netlists and the routed
+tile's view. "First grid" is run top-04's grid, rebuilt on the routed top by `make ir-map-before`; "Final grid" is
+the top's own grid, `make ir-map`. The limit is 3% on each rail.
 
 | Instance | First grid | Final grid |
 |---|---|---|
-| u_tile0 | 4.464 / 3.836 | 2.258 / 2.369 |
-| u_tile1 | 4.365 / 3.863 | 2.262 / 2.303 |
-| u_tile2 | 4.411 / 3.985 | 2.303 / 2.338 |
-| u_tile3 | 4.346 / 3.986 | 2.324 / 2.340 |
-| u_tile4 | 3.915 / 4.518 | 2.452 / 2.321 |
-| u_tile5 | 3.763 / 4.330 | 2.383 / 2.232 |
-| u_tile6 | 3.892 / 4.365 | 2.392 / 2.254 |
-| u_tile7 | 3.785 / 4.186 | 2.323 / 2.270 |
-| hub | 2.739 / 2.655 | 1.726 / 1.407 |
+| u_tile0 | 4.470 / 3.838 | 2.261 / 2.371 |
+| u_tile1 | 4.371 / 3.865 | 2.265 / 2.304 |
+| u_tile2 | 4.416 / 3.988 | 2.306 / 2.339 |
+| u_tile3 | 4.352 / 3.988 | 2.328 / 2.341 |
+| u_tile4 | 3.920 / 4.522 | 2.456 / 2.322 |
+| u_tile5 | 3.768 / 4.334 | 2.386 / 2.233 |
+| u_tile6 | 3.898 / 4.369 | 2.396 / 2.256 |
+| u_tile7 | 3.791 / 4.190 | 2.327 / 2.271 |
+| hub | 2.773 / 2.650 | 1.792 / 1.405 |
 
 The mesh went from 10 um to 5 um, with three straps of each net under every bump pad instead of one, and M7 from
 10.8 um to 5.4 um, because the tiles lie between bump columns and drew their current sideways through too little
@@ -100,9 +92,9 @@ maps (run ir-01 and run top-14) put the worst point in the hub column at the til
 from the map itself, which read the tile's view written before the tile's clock tree, whose clock pin carries the
 whole register clock load (547 fF), so the last delay buffer before each tile switched that load. The map now reads
 the routed tile's view, as sign-off does (run top-15's record in `runs/`). The maps are
-`doc/images/ir_map_before.svg` and `doc/images/ir_map_after.svg`. Run top-16's figures equal run top-15's to the
-last digit shown (its ECO moved no current that the map resolves). Its sign-off passes, so this "after" is the
-grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
+`doc/images/ir_map_before.svg` and `doc/images/ir_map_after.svg`, both from run signoff-04, in which every timing
+target is met at sign-off, so this "after" is the grid of the signed-off top. Run top-16's maps, on the earlier
+views' netlists, gave the tiles' worst points within 0.01% and the hub's VDD drop at 1.73% (1.79% here).
 
 ## Open
 
@@ -112,40 +104,33 @@ grid of a signed-off top, though not yet from an uninterrupted `make signoff`.
   1,131 overflows after 50 iterations at best (run top-12). Those runs routed the tiles as cells, which, as run
   top-14 found, leaves a tile's edge pins in router cells that the tile blocks; that part of their overflow has a
   known cause and is the first thing to change in another attempt.
-- Flat timing fails (run signoff-01, read with the top's hand-off constraints): hold -17.5 ps at FF on 2,532
-  endpoints, leaf inputs into the tiles' late pending and credit counters, and -3.4 ps at SS on 7 from tile 1's hub
-  response registers into the hub; shift hold -17.5 ps at FF on 115. Sign-off passes them by the tile's views.
-  Run top-17 found three causes and changed the flow: the views' setup and hold values are timed again with the
-  derates and without input drivers, the fast view's clock-to-output tables are moved to the earliest arrivals,
-  and flat timing reads the hand-off constraints, whose reference register is sign-off's (the committed
-  constraints chose a register 12.9 ps later from the flat mean). With the new views the top's own timing reads
-  hold -17.2 ps at FF, as flat timing does; the top's hold repair mends the leaf data inputs (614 buffers) but not
-  five leaf valid inputs whose nets also reach clock-gate enables with +7 ps of setup, so the tile flow now holds
-  its leaf control inputs 25 ps longer (45 counter endpoints, with at least +242 ps of setup). None of this has run
-  through `make signoff`; the SS hold from tile outputs has no fix of its own, and the top's own hand-off views
-  keep the old limitations.
-- The timing ECO's router stops on DRT-1231 on pins of nets that the ECO did not touch (the same three pins in runs
-  top-15, top-16 and signoff-01, two of them scan-enable pins; three others in run signoff-03, where three attempts
-  were not enough); the stage takes those nets' wires off and starts again, and the
-  third attempt reached zero violations (46 minutes in run top-16, after 6.5 and 29.5 minutes for the two stopped
-  attempts). No instance or fill cell near those pins changes in the ECO, and the pins' own nets keep the wires of
-  the first detailed route; the cause lies in the router's access search on a routed database and was not found.
+- Run signoff-04 was not one uninterrupted `make signoff`: the first make was started with a flag combination
+  that the sign-off command refuses and was stopped after 1 h 37 min, and the second went on from the stages it had
+  finished. The flow took 4 h 28 min in all; another make from an empty clone with `SIGNOFF_FLAGS=--record` alone
+  has not been run on commit 10cc151.
+- Flat timing passes (run signoff-04), but its worst func setup at SS, +6.2 ps (`leaf_rsp_valid[23]` into a
+  clock-gate enable of tile 2), and its worst func hold at FF, +2.7 ps (`leaf_rsp_valid[33]` into a pending
+  counter of tile 4), lie under the +10 ps and +3 ps that sign-off meets at both levels. The slow and typical
+  hand-off views keep one clock-to-output table from the latest arrival, so hold at those corners from a view's
+  output is optimistic (integration notes).
+- The timing ECO routes the whole top afresh (run signoff-04: one attempt, zero violations, 53 minutes). Carrying
+  on from the routed database (`TOP_ECO_REROUTE=changed`) stopped on DRT-1231 in every run since top-15 on pins of
+  nets that the ECO did not touch (six pins of hub registers, five of them scan inputs or enables). By the router's source the
+  stop comes from a net that keeps its wires: its search and repair takes each pin that an end of the net's wires
+  touches in a worker and stops when none of the pin's access points lies in that worker. Why those wires end
+  away from the access points that the router computes again was not found. Routing afresh gives up the extracted
+  wires that the repairs timed: setup at SS fell from +10.0 ps by the repairs' estimate to +1.7 ps on the new
+  wires, and the threshold-voltage ECO took it back to +12.2 ps.
 - The leaf inputs `leaf_rsp_valid` of the inner tiles 2 and 3 have a window of a few ps between setup at SS and hold
   at FF; those tiles' clock pins arrive 15 to 18 ps after the hub's mean once routed, against 3 to 12 ps planned by
   the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
-- Release 1.0 has not been made: `signoff run --release` passed on the tile (run signoff-03) and has not run on
-  the top, whose flat timing is open. Run signoff-03 (commit a4f51b5, the changed views and margin) did not reach
-  the top's sign-off: with the new views the top inserted 3,162 hold buffers at the tree and 3,426 at global route
-  (1,688 and 2,687 with the old views), its timing ECO changed 455 instances, and the ECO's router stopped on
-  DRT-1231 in all three attempts, on `u_hub.u_rsp_merge.local_value[1]$_DFF_P_/SE`, then
-  `u_hub.u_host_if.u_request_fifo.g_entry[1].entry_data[56]$_DFF_P_/SI`, then
-  `u_hub.u_tag_check.out_data[60]$_DFF_P_/SI`; the stage finds one such pin per attempt of about 40 minutes. The
-  pins that the router refuses must be found before the ECO routes, so that one attempt routes.
+- Release 1.0 has not been made: `signoff run --release` passes on the tile (run signoff-04) and has not yet
+  run on the top.
 - The tile's utilization at detailed placement is 63.48% of its free core against the own measure's 57% to 62%
   (run tile-13), with the buffers of the placement stage's repairs; the outline is sized for 58.2% at global
   placement.
-- Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; run tile-13's
-  virus power is in the targets table.
+- Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; the tiles'
+  virus power of run signoff-04 (77.1 mW for the eight at SS) is in the targets table.
 - The design review's case 31 (channel pins unreachable) is open. Sign-off's DRC ran on 168 of the top's 836
   windows, so case 32 (the M8 and M9 straps' spacing) rests on that sample.
 - Scan wires are longer with chains by branch: 16,000 um in the tile against 7,200 um in placement bands.
@@ -182,7 +167,7 @@ only, `rumur`.
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of each mode and corner with their port delays resolved, in `build/LEVEL/handoff` (about 1 and 4 minutes with one thread) |
 | `make ran_tile-handoff-reports`, `make ran_top-handoff-reports`, `make handoff-reports-bad` | the sign-off runs' timing reports, the IR map and the virus activity, copied into the hand-off folder; each fails on a report that is missing or was made from another database; and the tile's on a sign-off run that records another database, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | each level's hand-off views read in OpenSTA at every mode and corner and in KLayout, failing on any warning (about 1 and 2 minutes); and the same on constraints that name a port the tile lacks, which must fail |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. Run signoff-01 took 4 h 12 min from an empty clone and build folder. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. Run signoff-01 took 4 h 12 min from an empty clone and build folder, run signoff-04 4 h 28 min on a slower machine, in two makes. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
