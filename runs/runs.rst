@@ -458,7 +458,7 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
        refuses, was stopped after 1 h 37 min)
      - both levels to their hand-off views in 4 h 28 min; SIGNOFF PASS at both levels, flat timing passes, the
        tile's utilization measure fails; the ECO routed in one attempt to zero violations; ``--release`` passes
-       on the tile; not yet run on the top
+       on the tile, 28 passed, and on the top, 30 passed: release 1.0
      - +12.1
      - 0
      - +5.1 (fast)

@@ -18,7 +18,7 @@ was run by hand in the build folder; the ``--release`` runs were made afterwards
 Outcome
 -------
 
-Both levels say SIGNOFF PASS, and ``signoff run --release`` passes on the tile; it has not yet run on the top. The top's timing
+Both levels say SIGNOFF PASS, and ``signoff run --release`` passes on both levels, so run signoff-04's databases are release 1.0 of commit 10cc151. The top's timing
 ECO routed every net afresh in one attempt of 53 minutes and ended at zero violations, without a DRT-1231 stop. Of
 the 18 steps of ``make signoff`` 17 passed, flat timing among them; the tile's utilization measure failed, as in
 runs signoff-01 and signoff-03 (pending row). The second make ran 10,271 s (2 h 51 min) and exited with status 2
@@ -298,7 +298,10 @@ Release runs
 
 ``signoff run signoff/ran_tile.toml --release -j 2 --out build/signoff/release/ran_tile``, started once the
 tile's recording sign-off run had ended, beside the top's detailed route: SIGNOFF PASS (28 passed), 1,470 s.
-The top's has not yet run.
+``signoff run signoff/ran_top.toml --release -j 10 --out build/signoff/release/ran_top``, started once the
+top's recording sign-off run had ended, beside the make's last steps: SIGNOFF PASS (30 passed, release), 3,090 s.
+The figures equal the recording run's. The release goes out with the two own checks that miss (the tile's
+utilization measure and the leaf pins on the die edge, pending rows).
 
 What this run settles
 ---------------------

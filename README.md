@@ -13,11 +13,12 @@ tiles as black blocks on either side, and the leaf pins and their port buffers i
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
-`ran_tile` after routing (run signoff-03, commit a4f51b5; run signoff-04 built the same tile), 180.9 x 36.18 um.
+`ran_tile` after routing (run signoff-04, commit 10cc151; byte for byte the picture of run signoff-03), 180.9 x 36.18 um.
 
-**Status: both levels say SIGNOFF PASS, with flat timing passing, in run signoff-04, `make signoff` from an empty
-clone of commit 10cc151; `signoff run --release` passes on the tile and was not yet run on the top. Open: the tile's utilization
-measure, the leaf pins in the channels, and the fact that this run took two makes.** Run signoff-04 built both
+**Status: release 1.0 is commit 10cc151's design and flow with run signoff-04's databases: both levels say
+SIGNOFF PASS in `make signoff` from an empty clone of that commit, `signoff run --release` passes on both, and
+flat timing passes. Open: the tile's utilization measure, the leaf pins in the channels, and the fact that this run
+took two makes.** Run signoff-04 built both
 levels from an empty build folder on this 15-core machine: a first `make signoff` was started with
 `SIGNOFF_FLAGS="--record --release"`, which the sign-off command refuses (a release compares with the record and
 may not write it), and was stopped after 1 h 37 min in the top's detailed route; `make signoff
@@ -124,8 +125,9 @@ views' netlists, gave the tiles' worst points within 0.01% and the hub's VDD dro
 - The leaf inputs `leaf_rsp_valid` of the inner tiles 2 and 3 have a window of a few ps between setup at SS and hold
   at FF; those tiles' clock pins arrive 15 to 18 ps after the hub's mean once routed, against 3 to 12 ps planned by
   the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
-- Release 1.0 has not been made: `signoff run --release` passes on the tile (run signoff-04) and has not yet
-  run on the top.
+- Release 1.0 (commit 10cc151, run signoff-04) goes out with two own checks missing: the tile's utilization
+  measure and the leaf pins on the die edge (pending rows). `signoff run --release` passes on both levels (tile 28
+  checks in 1,470 s, top 30 in 3,090 s); these two are the project's own checks, not the sign-off command's.
 - The tile's utilization at detailed placement is 63.48% of its free core against the own measure's 57% to 62%
   (run tile-13), with the buffers of the placement stage's repairs; the outline is sized for 58.2% at global
   placement.
