@@ -79,6 +79,9 @@ set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[12]}]
 
 # Asynchronous resets
 # Each reset enters a two-flop synchronizer in both domains, so it has no hold check and is bounded to one core period.
+# host_rst_n also gates host_req_ready and host_rsp_valid and the handshakes behind them. The same bound times
+# those paths, to the two outputs less their output delay, so that a host edge 1 ns after the assertion neither
+# takes a request nor hands over a response.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 

@@ -68,6 +68,10 @@ set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[12]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
+# host_rst_n also gates host_req_ready and host_rsp_valid. Those two outputs count 4 ns of output delay in this
+# mode, so their paths from the reset get 5 ns, which leaves the 1 ns inside the die of the reset's other paths.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports host_rst_n] -to [get_ports {host_req_ready host_rsp_valid}]
+
 # Host to core crossings
 # The FIFO pointers, the FIFO words and the reset handshake keep their functional bound, since shift moves no
 # data between the domains and the paths are the same wires. Hold has no meaning between asynchronous clocks.

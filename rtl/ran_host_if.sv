@@ -62,6 +62,8 @@ module ran_host_if (
   logic        output_free;
   logic        load_error;
   logic        load;
+  logic        request_ready;
+  logic        response_valid;
   logic        output_clk;
   logic [8:0]  pending;
   logic [8:0]  pending_next;
@@ -157,11 +159,16 @@ module ran_host_if (
   // Offer the port only with a free entry after this cycle's write
   always_ff @(posedge host_clk) begin
     if (host_reset) begin
-      host_req_ready <= 1'b0;
+      request_ready <= 1'b0;
     end else begin
-      host_req_ready <= host_run_next & (request_free > 4'(accept));
+      request_ready <= host_run_next & (request_free > 4'(accept));
     end
   end
+
+  // Withdraw ready and valid while host_rst_n is low
+  // The synchronized reset clears both registers only from the third host edge, and they power up at random. The
+  // raw reset therefore gates them at the port, and every handshake inside is taken from the gated value.
+  assign host_req_ready = request_ready & host_rst_n;
 
   // Response FIFO
   ran_async_fifo #(
@@ -190,13 +197,15 @@ module ran_host_if (
 
   always_ff @(posedge host_clk) begin
     if (host_reset) begin
-      host_rsp_valid <= 1'b0;
+      response_valid <= 1'b0;
     end else if (load) begin
-      host_rsp_valid <= 1'b1;
+      response_valid <= 1'b1;
     end else if (host_rsp_ready) begin
-      host_rsp_valid <= 1'b0;
+      response_valid <= 1'b0;
     end
   end
+
+  assign host_rsp_valid = response_valid & host_rst_n;
 
   ran_clock_gate u_output_gate (
     .clk        (host_clk),
