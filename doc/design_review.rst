@@ -56,8 +56,8 @@ project's own scripts and flow runs.
    * - 6
      - A BIST start with held writes and outstanding reads destroys them.
      - serious
-     - A BIST start evicts every entry and waits until no read is outstanding. During BIST the hub serves only
-       configuration reads of its own registers.
+     - A BIST start evicts every entry and waits until the response of every earlier read has left the reorder
+       buffer. During BIST the hub serves only configuration reads of its own registers.
      - ``top: bist``
    * - 7
      - A credit rewrite ignores requests in flight and lets four requests into two buffers. A broadcast waiting at a

@@ -50,10 +50,17 @@ Clocks and resets
 -----------------
 
 ``core_clk`` runs at 1.0 GHz and ``host_clk`` at 800 MHz, asynchronous to each other. In scan shift both run at
-100 MHz with ``scan_en`` high. Both resets are asynchronous, active low and synchronized inside. You must assert
-them together at power-up with both clocks running, hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and
-``host_rst_n`` for at least 4 ``host_clk`` cycles, and reset the leaves of the packet pipelines with the same
-``core_rst_n``. The leaves must discard their requests, responses and credits across that reset.
+100 MHz with ``scan_en`` high. Both resets are asynchronous, active low and synchronized inside, and
+``host_rst_n`` also gates ``host_req_ready`` and ``host_rsp_valid`` directly (*Albatross-RAN specification*,
+Clocks and resets). You must assert them together at power-up with both clocks running, hold ``core_rst_n`` low
+for at least 16 ``core_clk`` cycles and ``host_rst_n`` for at least 4 ``host_clk`` cycles, and reset the leaves of
+the packet pipelines with the same ``core_rst_n``. The leaves must discard their requests, responses and credits
+across that reset.
+
+Drive ``host_rst_n`` from a register on ``host_clk``, or assert it while no request is offered. The two gated
+outputs and the handshakes behind them are timed for a ``host_clk`` edge 1 ns or more after the assertion. At an
+earlier edge the host side may take a request in some of its registers and not in others, and the request FIFO can
+then hold a word that was not fully written, which the core side may take before it stops.
 
 Port timing
 -----------

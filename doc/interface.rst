@@ -66,7 +66,8 @@ Transfers
 ---------
 
 The host ports use valid and ready. A transfer happens at a rising edge of ``host_clk`` at which both are high.
-A request or response that is offered stays offered, unchanged, until it is taken.
+A request or response that is offered stays offered, unchanged, until it is taken, unless a reset withdraws it
+(see Reset at the ports).
 
 The tile and leaf ports use valid and credits. A transfer happens at every rising edge of ``core_clk`` at which
 valid is high, and the receiver must take it. A sender sends only with a credit, and each credit pulse is high for
@@ -85,17 +86,23 @@ Reset at the ports
    ============================ ================================================================================
    Event                        What the ports show
    ============================ ================================================================================
-   either reset of ran_top      ``host_req_ready`` low until both domains are out of reset and both FIFOs are
-                                empty. The first request offered when ready rises is taken at that edge. A
-                                response already offered by the host side stays offered until it is taken.
+   either reset of ran_top      at a host reset ``host_req_ready`` and ``host_rsp_valid`` are low from the
+                                assertion of ``host_rst_n``, and a ``host_clk`` edge 1 ns or more after the
+                                assertion takes no request and hands over no response. At a core reset alone
+                                ``host_req_ready`` is low from the host side's stop. Ready stays low until both
+                                domains are out of reset and both FIFOs are empty. The first request offered
+                                when ready rises is taken at that edge.
    core reset alone             every read that the host port still counts as outstanding is answered in order
-                                with RESET_ERROR and zero data, before any later response. Leaves see no
-                                request until the network is configured again.
-   host reset alone             responses of reads taken before the reset never appear. Posted writes that the
-                                core side had taken still reach their leaves.
+                                with RESET_ERROR and zero data, before any later response. A response already
+                                offered by the host side stays offered until it is taken. Leaves see no request
+                                until the network is configured again.
+   host reset alone             a response offered when ``host_rst_n`` is asserted is withdrawn. Responses of
+                                reads taken before the reset never appear. Posted writes that the core side had
+                                taken still reach their leaves.
    reset of ran_tile            no leaf or hub request, response or credit is sent, and none is taken, until all
                                 of the tile is out of reset. If R1 is the first edge that samples ``core_rst_n``
                                 high, ``hub_req_credit`` pulses in the 8 consecutive cycles after edge R4.
+                                Inputs are taken from edge R4 on.
    ============================ ================================================================================
 
 Where requests meet
@@ -131,9 +138,12 @@ in which the host port took the requests.
    write to a leaf whose maximum is zero            dropped and counted in the mid router. It never waits
    read of a leaf whose maximum is zero             answered with DECODE_ERROR, in order
    address in two ranges of one level               the lowest-numbered range wins
-   BIST start with held writes and reads            held writes are issued, outstanding reads complete, then BIST
-                                                    runs. Requests other than hub CFG_READ wait until it ends
+   BIST start with held writes and reads            held writes are issued and the responses of earlier reads
+                                                    leave the reorder buffer, then BIST runs. Requests other than
+                                                    hub CFG_READ wait until it ends
    responses of different tiles or mid routers      leave the host port in host order
+   drop counter read behind a dropped write         counts it, unless the write is still held in the
+                                                    write-combine buffer, which a tile CFG_READ passes
    first request after either reset                 taken at the first edge at which ready is high
    posted writes to different groups                free. Their order at their leaves may differ from host order
    ================================================ ==============================================================

@@ -109,9 +109,8 @@ The model checks these properties in every reachable state:
 The message model leaves out timing and latency, the address ranges beyond their enable bits (no overlaps), the
 drop counters, unknown opcodes, the other tiles, the transport stage of mid router B and the root merge register.
 The write-combine buffer is one entry with atomic lookups, and the idle eviction may happen at any time rather
-than after 32 to 64 cycles. A tag is freed when its response enters the response FIFO, which only changes how many
-reads the host may have outstanding. Outside the reset run, credit pulses reach their counter at once. Each run
-has at most one reset.
+than after 32 to 64 cycles. Outside the reset run, credit pulses reach their counter at once. Each run has at most
+one reset.
 
 Pipeline model
 --------------
@@ -187,13 +186,19 @@ or be checked again.
 * A lookup does not read in a cycle in which the update stage writes an SRAM.
 * The flush walk of a broadcast, a configuration write and a BIST start evicts entries in index order through the
   lookup pipeline, after the earlier requests have left it.
-* The root router lets a read go to a mid router only when that mid router has a free response entry that no
-  read between them has been counted against. A CFG_READ of a mid router register and a read of an absent or
-  unmapped leaf take their entry in the mid router and are answered from it in order.
+* The root router sends a read to a mid router whenever the mid router's input buffer has space, and the read
+  waits at the head of that buffer until one of the mid router's response entries is free (*Albatross-RAN
+  specification*, Request slot reservation). A CFG_READ of a mid router register and a read of an absent or
+  unmapped leaf take their entry in the mid router and are answered from it in order. The message model does not
+  follow this rule. It still uses a stricter one, in which the root router lets a read go only when the mid
+  router's single input register is empty and the mid router has a free response entry, and the mid router
+  asserts that an entry is free when it takes the read. The model has not been run with the rule of the RTL, so
+  this rule is not model-checked.
 * The response at the head of the reorder buffer waits in place while the host response FIFO is full, and the
   responses behind it wait too. While BIST runs, no response is therefore written to ``u_rob``.
-* A read counts as outstanding until the host takes its response. At a core reset alone the response FIFO is
-  cleared, so a read whose response is still in it is answered with RESET_ERROR.
+* A read counts as outstanding from its acceptance at the host port until its response is loaded into the host
+  response register, as the specification defines it. A core reset alone answers every such read with
+  RESET_ERROR, including one whose response is still in the response FIFO, since that reset clears the FIFO.
 * At a host reset alone, a posted write still in the request FIFO may or may not reach its leaf, depending on
   whether the core side had taken it.
 * After a core reset, a leaf register holds whatever its leaf keeps across the reset until it is written again.

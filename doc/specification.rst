@@ -69,8 +69,9 @@ Registers are 64 bits wide and are always written whole. Addresses are register 
 
 The host response is ``host_rsp_data[63:0]`` with ``host_rsp_status[1:0]``.
 
-Every request and response port of both levels is registered. While its valid is low, the data of an output
-port holds the value of its last transfer, and is undefined only before the first transfer after reset.
+Every request and response port of both levels is driven by a register. ``host_req_ready`` and ``host_rsp_valid``
+also pass the ``host_rst_n`` gate given in Clocks and resets. While its valid is low, the data of an output port
+holds the value of its last transfer, and is undefined only before the first transfer after reset.
 
 .. table:: Opcodes
 
@@ -82,7 +83,9 @@ port holds the value of its last transfer, and is undefined only before the firs
    3      BROADCAST      posted write of the same register at every present leaf
    4      CFG_READ       read one configuration register, answered
    5      CFG_WRITE      posted write of one configuration register
-   other  (none)         dropped and counted in ``HUB_DROPS`` or ``ROOT_DROPS``
+   other  (none)         dropped by the hub at decode and counted in ``HUB_DROPS``.
+                         ``ROOT_DROPS`` counts one only where it reaches a tile's own
+                         hub port
    ====== ============== ========================================================
 
 .. table:: Response status
@@ -120,9 +123,9 @@ Mid router A owns leaves 0 to 3 and mid router B leaves 4 to 7. A mid router com
 ranges of its own four leaves. The leaf receives the whole 42-bit tile address and decodes the low bits itself.
 
 Configuration packets address a register by host address bits 11:0. Bit 11 clear selects a hub register at bits
-7:0. Bit 11 set selects register bits 7:0 of the tile given by bits 10:8. Bits 59:12 are ignored. The hub sends a
-tile configuration packet to that tile with the register number in tile address bits 7:0 and all other address
-bits zero.
+7:0. With bit 11 clear, bits 10:8 are ignored. Bit 11 set selects register bits 7:0 of the tile given by bits
+10:8. Bits 59:12 are ignored. The hub sends a tile configuration packet to that tile with the register number in
+tile address bits 7:0 and all other address bits zero.
 
 Configuration registers
 -----------------------
@@ -135,7 +138,7 @@ Configuration registers
    0x00+t  TILE_RANGE_t     RW     range of tile *t* (t = 0 to 7)
    0x10    BIST_CONTROL     W      bit 0 written as 1 starts memory BIST; reads as zero
    0x11    BIST_STATUS      R      bit 0 running, bit 1 done, bit 2 failed, bits 12:8 failing SRAMs
-   0x12    HUB_DROPS        R      bits 15:0, writes dropped by the hub, saturating
+   0x12    HUB_DROPS        R      bits 15:0, requests and stray responses dropped by the hub, saturating
    ======= ================ ====== =============================================================
 
 .. table:: Tile registers
@@ -147,7 +150,7 @@ Configuration registers
    0x01       MID_RANGE_B      RW     range of mid router B (root router)
    0x10+l     LEAF_RANGE_l     RW     range of leaf *l* (l = 0 to 7, in its mid router)
    0x20+l     LEAF_CREDIT_l    RW     bits 3:0, credit maximum of leaf *l*; zero marks the leaf absent
-   0x30       ROOT_DROPS       R      bits 15:0, writes dropped by the root router, saturating
+   0x30       ROOT_DROPS       R      bits 15:0, requests dropped by the root router, saturating
    0x31       MID_A_DROPS      R      bits 15:0, writes dropped by mid router A, saturating
    0x32       MID_B_DROPS      R      bits 15:0, writes dropped by mid router B, saturating
    ========== ================ ====== ================================================================
@@ -170,8 +173,10 @@ Routing, errors and drops
                                        response entry
    mid router    leaf credit max zero  DECODE_ERROR from a reserved     dropped, ``MID_x_DROPS`` + 1
                                        response entry
-   any           unknown opcode        not answered                     dropped, ``HUB_DROPS`` or
-                                                                        ``ROOT_DROPS`` + 1
+   hub           unknown opcode        not answered                     dropped at decode, ``HUB_DROPS`` + 1
+   root router   unknown opcode        not answered                     dropped, ``ROOT_DROPS`` + 1, only
+                                                                        where it reaches a tile's own hub
+                                                                        port
    ============= ===================== ================================ ==================================
 
 A BROADCAST is not decoded by range. The hub sends it to all eight tiles, the root router to both mid routers and
@@ -218,8 +223,9 @@ Ordering
 --------
 
 Responses leave the host port in the order in which the host sent the reads (READ and CFG_READ), whatever order
-the tiles return them in. The hub gives each read the next of 256 tags and holds at most 256 reads outstanding. A
-tag is free again when its response has left on the host port.
+the tiles return them in. The hub gives each read the next of 256 tags and holds at most 256 reads from tag
+assignment until their responses leave the reorder buffer. A tag is free again when its response leaves the
+reorder buffer for the host response FIFO.
 
 Within one tile the requests to one leaf arrive in the order in which the hub issued them, and each mid router
 returns its responses in the order in which it sent the reads. Responses of the two mid routers may pass each
@@ -239,6 +245,7 @@ The rules are:
 * A WRITE to a held group stores its data and sets its register's valid bit. Only the last value written to a
   register while it is held is issued.
 * A WRITE to another group at a held index evicts that entry first.
+* A WRITE that matches no tile range is dropped before the lookup and evicts nothing.
 * A READ of a held group evicts that entry first and is issued after the eviction.
 * A READ of a group that is not held is issued at once and may pass held writes of other groups.
 * A BROADCAST, every CFG_WRITE and a BIST start wait until every earlier request has left the lookup pipeline and
@@ -259,9 +266,10 @@ of leaving the request FIFO when its tile takes requests. A full buffer that age
 cycles an entry.
 
 The hub takes a READ every 2 cycles, a WRITE that combines every 2 cycles and a WRITE that allocates an entry
-every 3 cycles. Broadcasts, configuration packets and hub answers pass at one per cycle. An eviction issues at most
+every 3 cycles. Broadcasts and tile configuration writes pass at one per cycle. A CFG_READ, a hub register write
+and a READ that the hub answers take 2 cycles, and a ``TILE_RANGE_t`` write at least 3. An eviction issues at most
 one word every 3 cycles. A CFG_READ of a tile register does not touch the buffer. Tags and the tile number are
-assigned when a request is taken from the request FIFO, and at 256 outstanding reads every request waits.
+assigned when a request is taken from the request FIFO, and while all 256 tags are in use every request waits.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -269,8 +277,8 @@ Configuration changes
 A CFG_WRITE to a hub range or a BIST start also waits until no request is left in the write-combine output
 register or the tile port registers, so that no request is routed by a mixture of the old and the new map. The
 hub takes no new request while such a write waits, so later requests are decoded by the new map. A BIST start
-also waits until no read is outstanding. A broadcast, a hub range write and a BIST start wait for as long as any
-tile gives no request credit.
+also waits until the response of every earlier read has left the reorder buffer. A broadcast, a hub range write
+and a BIST start wait for as long as any tile gives no request credit.
 
 Tile configuration packets travel in order with the tile's other requests. A tile register change takes effect
 when the packet reaches the unit that holds the register, so the requests ahead of it use the old map and those
@@ -318,6 +326,8 @@ Clocks and resets
 Only the two asynchronous FIFOs cross between the clocks, with Gray-coded pointers through two-flop synchronizers
 (``ran_sync``). ``core_rst_n`` and ``host_rst_n`` are asynchronous active-low inputs of ``ran_top``. Each is
 synchronized in its own domain and into the other domain, and all flip-flops use synchronous reset.
+``host_rst_n`` also gates ``host_req_ready`` and ``host_rsp_valid`` directly, so both are low while ``host_rst_n``
+is low, at power-up as at any later host reset.
 
 * Both resets must be asserted together at power-up with both clocks running. ``host_rst_n`` must stay low for at
   least 4 ``host_clk`` cycles and ``core_rst_n`` for at least 16 ``core_clk`` cycles. The 16 cycles cover the
@@ -328,8 +338,9 @@ synchronized in its own domain and into the other domain, and all flip-flops use
 * Each side of the FIFOs steps through four Gray-coded states: run, stop, clear and ready. A side stops on its own
   reset, on the other domain's reset synchronized into it, or when it sees the other side stop. It clears its
   pointers only once the other side shows stop or clear, and runs again only once the other side shows ready or
-  run. ``host_req_ready`` is low from the stop and rises one ``host_clk`` cycle after the host side runs again, and
-  a request already offered is taken at that edge.
+  run. ``host_req_ready`` is low while ``host_rst_n`` is low, and otherwise (a core reset alone) from the host side's
+  stop. It rises at the edge at which the host side runs again, and a request already offered is taken at the
+  next edge.
 * A core reset alone discards all core-side state, the held writes and the requests still in the request FIFO.
   The host side answers every read that it still counts as outstanding with RESET_ERROR and zero data, in order,
   once both sides run again and before any other response. A read is outstanding from its acceptance at the host
@@ -344,8 +355,9 @@ synchronized in its own domain and into the other domain, and all flip-flops use
 * The hub drives each tile's ``core_rst_n`` from a register. Every unit of the tile enters reset at the first
   edge that samples ``core_rst_n`` low, and the tile's port valids are low from that edge. All units leave reset
   together. If R1 is the first edge that samples ``core_rst_n`` high, the first ``hub_req_credit`` pulse comes in
-  the cycle after edge R4. The tile ignores its leaf and hub inputs until then. Leaves are reset with the chip's ``core_rst_n`` and discard
-  their requests, responses and credits across the reset.
+  the cycle after edge R4. The tile takes its leaf and hub inputs from edge R4 on and ignores them before it.
+  Leaves are reset with the chip's ``core_rst_n`` and discard their requests, responses and credits across the
+  reset.
 * After a reset all ranges are disabled, all leaf credit maximums and counters are zero, and the drop counters
   are zero.
 
@@ -401,7 +413,7 @@ A response passes these registers in the tile: the response entry, written strai
 router's select stage, the root merge register and the hub port output register. Mid router B lies about 125 um
 from the root and has one transport stage each way, which adds a register on its responses. The latency is counted
 from the cycle in which a response is valid at the leaf port to the cycle in which it is valid at the hub port. It
-is 3 cycles for leaves 0 to 3 and 4 for leaves 4 to 7, within the specification's limit of 7. A request takes 5
+is 4 cycles for leaves 0 to 3 and 5 for leaves 4 to 7, within the specification's limit of 7. A request takes 5
 cycles from the hub port to a leaf of mid router A and 6 to one of mid router B.
 
 The in-order selection in the mid router takes one cycle. The head of the ordering queue names the response entry
@@ -612,11 +624,12 @@ directly.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2949619, the last commit that changed ``rtl/``: both levels were placed, given their
-clock trees and routed from it (runs tile-05 and top-03 on). From the freeze on, an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit message.
+The RTL is frozen at commit 2949619: both levels were placed, given their clock trees and routed from it (runs
+tile-05 and top-03 on). From the freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message. One change has followed, the ``host_rst_n`` gate on ``host_req_ready``
+and ``host_rsp_valid`` (commit a9bcfe9, see Clocks and resets), and the top is laid out again from it.
 
 The top's worst setup path at global route runs through the response merge's 32-way entry select (run top-03).
-A register stage in front of that select would take one more cycle of the latency budget (4 of 7 cycles are used),
+A register stage in front of that select would take one more cycle of the latency budget (5 of 7 cycles are used),
 but the path is closed first by placement and repair, so it is not part of the frozen RTL. If the routed top's
 sign-off run still misses on that path, its report is the reason for the change.

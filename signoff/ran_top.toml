@@ -91,6 +91,19 @@ from = ["*u_request_fifo.g_entry*entry_data", "*u_response_fifo.g_entry*entry_da
 reason = "FIFO words, read only once the synchronized write pointer shows them"
 
 # Asynchronous resets
+# host_rst_n withdraws host_req_ready and host_rsp_valid at once, and the host side takes every handshake from
+# those two outputs, so it agrees with the port. The reset bound times these paths for a host edge 1 ns after the
+# assertion, and the synchronized reset clears all of them two host edges later.
+[[crossing]]
+scheme = "other"
+from = ["host_rst_n"]
+to = ["*u_host_if.request_ready", "*u_host_if.response_valid", "*u_host_if.pending", "*u_host_if.errors",
+      "*u_host_if.host_rsp_data", "*u_host_if.host_rsp_status", "*u_request_fifo.write_pointer",
+      "*u_request_fifo.write_pointer_gray", "*u_request_fifo.g_entry*u_entry_gate.u_icg",
+      "*u_response_fifo.read_pointer", "*u_response_fifo.read_pointer_gray", "*u_response_fifo.read_select",
+      "*u_host_if.u_output_gate.u_icg"]
+reason = "host port ready and valid gated by the raw reset, and the handshakes behind them"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
