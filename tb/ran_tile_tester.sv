@@ -462,9 +462,11 @@ module ran_tile_tester
       end
 
       // Stray responses are left out here
+      // The tile took this response at the rising edge that opened this cycle, so it was valid at the leaf port in
+      // the cycle before. A response at the hub port is seen in the cycle in which it is valid.
       if (!noise && model_rsp_valid[l]) begin
         reads_at_leaf[l]--;
-        leaf_rsp_cycle[int'(model_rsp_data[l*76 + 64 +: 8])] = cycle;
+        leaf_rsp_cycle[int'(model_rsp_data[l*76 + 64 +: 8])] = cycle - 1;
         leaf_rsp_leaf[int'(model_rsp_data[l*76 + 64 +: 8])] = l;
         if (virus_reads_busy && !virus_open) begin
           virus_open = 1'b1;
@@ -771,6 +773,8 @@ module ran_tile_tester
       $display("leaf %0d: latency %0d to %0d cycles, specified %0d", l, latency_min[l], latency_max[l], expected);
       if (latency_max[l] > expected)
         fail($sformatf("leaf %0d latency %0d cycles, more than the specified %0d", l, latency_max[l], expected));
+      if (latency_min[l] < expected && latency_min[l] <= latency_max[l])
+        fail($sformatf("leaf %0d latency %0d cycles, less than the specified %0d", l, latency_min[l], expected));
       if (latency_min[l] > latency_max[l]) fail($sformatf("no latency measured at leaf %0d", l));
       if (latency_max[l] > worst) worst = latency_max[l];
     end

@@ -13,12 +13,14 @@ module ran_top_host_driver (
   realtime      not_before [$];
   int           gap_percent;
   int           ready_percent;
+  bit           offer_in_reset;
   longint       taken;
   realtime      taken_ns;
 
   initial begin
     gap_percent = 0;
     ready_percent = 100;
+    offer_in_reset = 0;
     taken = 0;
     taken_ns = 0;
     host_req_valid = 1'b0;
@@ -54,7 +56,8 @@ module ran_top_host_driver (
       offered = 1'b0;
     end
 
-    if (!host_rst_n) begin
+    // Withdraw the request in host reset unless the test keeps it offered
+    if (!host_rst_n && !offer_in_reset) begin
       offered = 1'b0;
     end else if (!offered && queue.size() != 0 && not_before[0] <= $realtime) begin
       offered = gap_percent == 0 || $urandom_range(99, 0) >= gap_percent;

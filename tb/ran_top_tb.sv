@@ -775,10 +775,16 @@ module ran_top_tb;
       end
       tag_valid[tag] = 0;
     end
-    state = registers.exists(key) ? registers[key] : null;
-    if (state != null && state.reads_required > 0) begin
+
+    // Test for the record on its own, since Verilator stopped on a null handle in the combined condition
+    if (!registers.exists(key)) begin
+      report_error($sformatf("leaf %0d got a READ of %h that was not sent there", leaf, request[105:64]));
+      return;
+    end
+    state = registers[key];
+    if (state.reads_required > 0) begin
       state.reads_required--;
-    end else if (state != null && state.reads_optional > 0) begin
+    end else if (state.reads_optional > 0) begin
       state.reads_optional--;
     end else begin
       report_error($sformatf("leaf %0d got a READ of %h that was not sent there", leaf, request[105:64]));
@@ -870,7 +876,7 @@ module ran_top_tb;
         end
       end
     end
-    discard_countdown = RESET_REACH_EDGES;
+    discard_countdown = 1;
     model_in_step = 0;
     host_in_reset = 1;
   endfunction
@@ -936,7 +942,7 @@ module ran_top_tb;
       end
     end
 
-    // Drop the old responses once the host reset has reached the port
+    // Drop the old responses at the first edge of a host reset
     if (discard_countdown > 0) begin
       discard_countdown--;
       if (discard_countdown == 0) begin
@@ -945,10 +951,27 @@ module ran_top_tb;
     end
   endfunction
 
+  // Check that the host port takes and hands over nothing at an edge in host reset
+  function automatic void check_port_closed();
+    if (host_req_ready !== 1'b0) begin
+      report_error($sformatf("host_req_ready is %b at host edge %0d of the host reset, expected 0", host_req_ready,
+                             host_reset_host_edges));
+    end
+    if (host_rsp_valid !== 1'b0) begin
+      report_error($sformatf("host_rsp_valid is %b at host edge %0d of the host reset, expected 0", host_rsp_valid,
+                             host_reset_host_edges));
+    end
+  endfunction
+
   // Host port monitor
   always @(posedge host_clk) begin
     core_reset_host_edges = core_rst_n ? 0 : core_reset_host_edges + 1;
     host_reset_host_edges = host_rst_n ? 0 : host_reset_host_edges + 1;
+
+    // Check every edge in host reset, from power-up on
+    if (!host_rst_n) begin
+      check_port_closed();
+    end
 
     // Judge the ports only once the first reset has acted in both domains
     if (core_reset_host_edges > RESET_REACH_EDGES && host_reset_host_edges > RESET_REACH_EDGES) begin
@@ -2903,6 +2926,177 @@ module ran_top_tb;
     burst_responses(case_name);
   endtask
 
+  // Wait for an edge after which a response is offered, the port is ready and the host offers nothing
+  task automatic wait_response_offered(string what);
+    int limit;
+    limit = 2000;
+    do begin
+      @(posedge host_clk);
+      #(0.05);
+      limit--;
+    end while (limit > 0 && !(host_rsp_valid && !host_rsp_ready && host_req_ready && !host_req_valid && u_host.waiting() == 0));
+    if (limit == 0) begin
+      report_error($sformatf("%s: no response offered with host_req_ready high", what));
+    end
+  endtask
+
+  // Both resets together as at power-up, while a response is offered and the port is ready
+  task automatic case_reset_with_response_offered();
+    int      host_cycles;
+    int      core_cycles;
+    longint  requests_before;
+    longint  responses_before;
+    realtime start_ns;
+
+    case_name = "reset_with_response_offered";
+    reset_both();
+    for (int round = 0; round < 4; round++) begin
+      host_cycles = round == 0 ? 4 : round == 1 ? 11 : $urandom_range(11, 4);
+      core_cycles = round == 0 ? 16 : round == 1 ? 25 : $urandom_range(25, 16);
+      $display("[%s] case %s: host_rst_n low for %0d host cycles, core_rst_n for %0d core cycles", test_name,
+               case_name, host_cycles, core_cycles);
+
+      // Hold a response at the port
+      u_host.ready_percent = 0;
+      for (int i = 1; i <= 3; i++) begin
+        cfg_read(hub_config_address(i));
+      end
+      wait_response_offered(case_name);
+
+      // Offer the CFG_WRITE and raise host_rsp_ready at edge n, then reset both domains
+      // The resets fall 1 ps after edge n, as from the host's own flops, so that edge n + 1 is the first in reset.
+      u_host.offer_in_reset = 1;
+      u_host.ready_percent = 100;
+      cfg_write(hub_config_address(0), 64'h8000_010f_0000_0100);
+      cfg_read(hub_config_address(0));
+      @(posedge host_clk);
+      #(0.001);
+      if (!(host_req_valid && host_req_ready && host_rsp_valid && host_rsp_ready)) begin
+        report_error($sformatf("%s: the port was not ready with a response offered when the resets fell", case_name));
+      end
+      requests_before = requests_taken;
+      responses_before = responses_taken;
+      start_ns = $realtime;
+      core_rst_n = 0;
+      host_rst_n = 0;
+      core_reset_begin();
+      host_reset_begin();
+
+      // Release the host side first, then the core side
+      repeat (host_cycles) @(posedge host_clk);
+      #(0.11);
+      host_rst_n = 1;
+      host_in_reset = 0;
+      wait_until(start_ns + core_cycles * core_period_ns);
+      core_rst_n = 1;
+      core_in_reset = 0;
+      leaves_quiet = 1;
+      tags_known = 1;
+      model_in_step = 1;
+      if (requests_taken != requests_before) begin
+        report_error($sformatf("%s: %0d requests taken in reset", case_name, requests_taken - requests_before));
+      end
+      if (responses_taken != responses_before) begin
+        report_error($sformatf("%s: %0d responses handed over in reset", case_name, responses_taken - responses_before));
+      end
+
+      // Check that the CFG_WRITE is taken once, at the first edge with ready high
+      requests_before = requests_taken;
+      responses_before = responses_taken;
+      ready_seen_after_reset = 0;
+      wait_ready(case_name);
+      $display("[%s] host_req_ready rose %0.1f ns after core_rst_n", test_name,
+               ready_rise_ns - start_ns - core_cycles * core_period_ns);
+      if (first_accept_after_reset_ns != ready_rise_ns || requests_taken != requests_before + 1) begin
+        report_error($sformatf("%s: the CFG_WRITE offered through the reset was not taken alone when ready rose", case_name));
+      end
+      u_host.offer_in_reset = 0;
+      drain(case_name);
+      if (requests_taken != requests_before + 2 || responses_taken != responses_before + 1) begin
+        report_error($sformatf("%s: %0d requests and %0d responses after the reset, expected 2 and 1", case_name,
+                               requests_taken - requests_before, responses_taken - responses_before));
+      end
+      if (response_last != {STATUS_OKAY, 64'h8000_010f_0000_0100}) begin
+        report_error($sformatf("%s: CFG_READ of TILE_RANGE_0 gave status %0d data %h, expected 0 and 8000010f00000100",
+                               case_name, response_last[65:64], response_last[63:0]));
+      end
+      $display("[%s] TILE_RANGE_0 reads %h", test_name, response_last[63:0]);
+    end
+  endtask
+
+  // Host reset alone while a response is offered and the host offers a READ
+  task automatic case_host_reset_with_read_offered();
+    logic [59:0] address;
+    logic [63:0] value;
+    int          host_cycles;
+    int          leaf;
+    longint      requests_before;
+    longint      responses_before;
+    realtime     delay;
+
+    case_name = "host_reset_with_read_offered";
+    reset_both();
+    configure(4);
+    u_leaves.set_delay_all(1, 0);
+    for (int round = 0; round < 6; round++) begin
+      host_cycles = round == 0 ? 4 : round == 1 ? 11 : $urandom_range(11, 4);
+
+      // Assert host_rst_n 1 ps after edge n, as the host's own flop would
+      // The last rounds assert it 50 ps before edge n + 1 instead. A request written into the FIFO at that edge
+      // then reaches the core side in the cycle in which the core side sees the reset, and can still be taken.
+      delay = round < 4 ? 0.001 : host_period_ns - 0.05;
+      $display("[%s] case %s: host_rst_n falls %0.3f ns after edge n and stays low for %0d host cycles", test_name,
+               case_name, delay, host_cycles);
+
+      // Hold the answers of three READs at the port
+      u_host.ready_percent = 0;
+      for (int i = 0; i < 3; i++) begin
+        read(leaf_address((round + i) % 8, (3 * round + i) % 8, 24'(24'h0a7000 + 'h100 * round + 2 * i)));
+      end
+      wait_response_offered(case_name);
+      wait_core(40);
+      wait_response_offered(case_name);
+
+      // Offer a fourth READ and raise host_rsp_ready at edge n, then assert host_rst_n
+      leaf = 8 * ((round + 5) % 8) + (3 * round + 5) % 8;
+      address = leaf_address(leaf / 8, leaf % 8, 24'(24'h0a7000 + 'h100 * round + 2 * 5));
+      value = ran_leaf_store::reset_value(leaf, address[41:0]);
+      u_host.offer_in_reset = 1;
+      u_host.ready_percent = 100;
+      read(address);
+      @(posedge host_clk);
+      #(delay);
+      if (!(host_req_valid && host_req_ready && host_rsp_valid && host_rsp_ready)) begin
+        report_error($sformatf("%s: the port was not ready with a response offered when host_rst_n fell", case_name));
+      end
+      requests_before = requests_taken;
+      responses_before = responses_taken;
+      host_reset_pulse(host_cycles);
+      if (requests_taken != requests_before) begin
+        report_error($sformatf("%s: the READ offered through the host reset was taken in reset", case_name));
+      end
+      if (responses_taken != responses_before) begin
+        report_error($sformatf("%s: %0d responses of reads from before the host reset handed over in reset", case_name,
+                               responses_taken - responses_before));
+      end
+
+      // Check that the READ is taken at the first edge with ready high and is answered alone
+      requests_before = requests_taken;
+      responses_before = responses_taken;
+      wait_ready(case_name);
+      if (first_accept_after_reset_ns != ready_rise_ns || requests_taken != requests_before + 1) begin
+        report_error($sformatf("%s: the READ offered through the host reset was not taken when ready rose", case_name));
+      end
+      u_host.offer_in_reset = 0;
+      drain(case_name);
+      if (responses_taken != responses_before + 1 || response_last != {STATUS_OKAY, value}) begin
+        report_error($sformatf("%s: %0d responses after the host reset, the last with status %0d data %h; expected the READ's alone with data %h",
+                               case_name, responses_taken - responses_before, response_last[65:64], response_last[63:0], value));
+      end
+      $display("[%s] READ taken at %0.1f ns and answered with %h", test_name, ready_rise_ns, response_last[63:0]);
+    end
+  endtask
+
   task automatic test_cases();
     case_write_then_read();
     case_read_after_evicting_read();
@@ -2911,6 +3105,8 @@ module ran_top_tb;
   endtask
 
   task automatic test_reset_cases();
+    case_reset_with_response_offered();
+    case_host_reset_with_read_offered();
     case_host_reset_with_queued_read();
     case_hub_credit_after_reset();
     case_core_reset_with_credit_in_flight();

@@ -122,6 +122,7 @@ module ran_top_xcheck_tb;
              data_mode, core_hold, host_hold);
     $display("INFO control outputs checked from cycle %0d after each release until core cycle %0d after release",
              FIRST_CHECK, window);
+    $display("INFO control outputs host_req_ready and host_rsp_valid checked for 0 at every host edge with host_rst_n low");
   end
 
   // Release each reset after its own count of edges
@@ -245,6 +246,40 @@ module ran_top_xcheck_tb;
     end
   end
 
+  // Check the host port at every host edge with host_rst_n low
+  // These are sampled at the rising edge, unlike the other checks, so that each edge is judged by the values it takes.
+  int reset_edges = 0;
+  int closed_edges = 0;
+  int closed_failures [2] = '{0, 0};
+  int closed_first [2] = '{0, 0};
+  int closed_last [2] = '{0, 0};
+  string closed_name [2] = '{"host_req_ready", "host_rsp_valid"};
+
+  task automatic check_closed(input int index, input logic value, input int edge_number);
+    if (value !== 1'b0) begin
+      if (closed_failures[index] == 0) begin
+        closed_first[index] = edge_number;
+      end
+      if (closed_failures[index] < REPORT_LIMIT) begin
+        $display("ERROR host edge %0d (%0.2f ns), host_rst_n low: %s is %b, expected 0", edge_number, $realtime,
+                 closed_name[index], value);
+      end
+      closed_failures[index]++;
+      closed_last[index] = edge_number;
+    end
+  endtask
+
+  always @(posedge host_clk) begin
+    if (host_rst_n !== 1'b1) begin
+      reset_edges++;
+      check_closed(0, host_req_ready, host_edges + 1);
+      check_closed(1, host_rsp_valid, host_edges + 1);
+      if (host_req_ready === 1'b0 && host_rsp_valid === 1'b0) begin
+        closed_edges++;
+      end
+    end
+  end
+
   // Check the host domain
   int ready_cycle = 0;
 
@@ -293,6 +328,8 @@ module ran_top_xcheck_tb;
     end
     $display("INFO first request credit at core cycle %0d after release, host_req_ready high from host cycle %0d",
              first_credit_cycle, ready_cycle);
+    $display("INFO host control outputs exactly 0 at %0d of %0d host edges with host_rst_n low", closed_edges,
+             reset_edges);
     for (int t = 0; t < TILES; t++) begin
       $display("INFO tile %0d: %0d request credits, %0d response credits", t, request_credits[t], response_credits[t]);
     end
@@ -320,6 +357,17 @@ module ran_top_xcheck_tb;
     if (ready_cycle == 0) begin
       $display("ERROR host_req_ready never rose within the window");
       passed = 1'b0;
+    end
+    if (reset_edges == 0) begin
+      $display("ERROR no host edge sampled host_rst_n low");
+      passed = 1'b0;
+    end
+    foreach (closed_failures[i]) begin
+      if (closed_failures[i] != 0) begin
+        $display("ERROR %s not 0 at %0d host edges with host_rst_n low, edges %0d to %0d", closed_name[i],
+                 closed_failures[i], closed_first[i], closed_last[i]);
+        passed = 1'b0;
+      end
     end
     if (passed) begin
       $display("XCHECK PASS");
