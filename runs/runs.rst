@@ -467,3 +467,18 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 49,188
      - 6,818.6
      - :doc:`signoff_04_empty_clone`
+   * - signoff-05
+     - ran_tile and ran_top: ``host_rst_n`` gates the host port's ready and valid (commit a9bcfe9); the tile, the
+       top's placement and ``make signoff SIGNOFF_FLAGS=--record`` (commit 71652f2) in three makes, in one build
+       folder from empty
+     - both levels to their hand-off views in 4 h 39 min; tile SIGNOFF PASS; top SIGNOFF FAIL on hold at FF
+       (-4.9 ps, one tile 3 leaf input) and clock slew at TT (78.9 ps on ten pins behind one slew buffer); flat
+       timing fails on the same leaf input (-7.2 ps at FF); every other own step but the tile's utilization passes
+     - +14.7
+     - 0
+     - -4.9 (fast)
+     - 0
+     - 0 router
+     - 51,930
+     - 6,998.7
+     - :doc:`signoff_05_host_reset_gate`

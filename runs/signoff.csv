@@ -1,5 +1,5 @@
 name,figure,value
-ran_tile,bench_rsp_latency_cycles,4
+ran_tile,bench_rsp_latency_cycles,5
 ran_tile,bench_rsp_per_kcycle,1000
 ran_tile,bench_virus_end_ns,104
 ran_tile,bench_virus_start_ns,92
@@ -37,16 +37,16 @@ ran_top,bench_virus_tile6_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile6_responses_per_cycle,0.053
 ran_top,bench_virus_tile7_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile7_responses_per_cycle,0.053
-ran_top,cell_area_um2,6818.61
+ran_top,cell_area_um2,6998.72
 ran_top,core_area_um2,78488.9
 ran_top,die_area_um2,78955.4
-ran_top,excepted_endpoints,1028
-ran_top,exceptions,14
-ran_top,hold_slack_ns,0.00505
-ran_top,max_delays_ns,1
+ran_top,excepted_endpoints,1506
+ran_top,exceptions,15
+ran_top,hold_slack_ns,-0.004941
+ran_top,max_delays_ns,6
 ran_top,period_ns,1
-ran_top,power_mw,141.862
-ran_top,setup_slack_ns,0.012138
-ran_top,synth_cells,27370
+ran_top,power_mw,142.158
+ran_top,setup_slack_ns,0.014741
+ran_top,synth_cells,27097
 ran_top,timed_endpoints,60738
-ran_top,wire_length_um,387628
+ran_top,wire_length_um,392223

@@ -8,71 +8,67 @@ pipelined router tree that serves eight leaf ports. Both levels are implemented 
 
 <img src="doc/images/ran_top_routed.png" width="600" alt="ran_top after detailed routing">
 
-`ran_top` after detailed routing, the timing ECO and the threshold-voltage ECO (run signoff-04, commit 10cc151), 431.9 x 182.8 um: the routed hub column in the middle, the eight
+`ran_top` after detailed routing, the timing ECO and the threshold-voltage ECO (run signoff-05, commit 71652f2), 431.9 x 182.8 um: the routed hub column in the middle, the eight
 tiles as black blocks on either side, and the leaf pins and their port buffers in the channels between them.
 
 <img src="doc/images/ran_tile_routed.png" width="600" alt="ran_tile after routing">
 
-`ran_tile` after routing (run signoff-04, commit 10cc151; byte for byte the picture of run signoff-03), 180.9 x 36.18 um.
+`ran_tile` after routing (run signoff-04, commit 10cc151; run signoff-05 built the same tile), 180.9 x 36.18 um.
 
-**Status: release 1.0 is commit 10cc151's design and flow with run signoff-04's databases: both levels say
-SIGNOFF PASS in `make signoff` from an empty clone of that commit, `signoff run --release` passes on both, and
-flat timing passes. Open: the tile's utilization measure, the leaf pins in the channels, and the fact that this run
-took two makes.** Run signoff-04 built both
-levels from an empty build folder on this 15-core machine: a first `make signoff` was started with
-`SIGNOFF_FLAGS="--record --release"`, which the sign-off command refuses (a release compares with the record and
-may not write it), and was stopped after 1 h 37 min in the top's detailed route; `make signoff
-SIGNOFF_FLAGS=--record` then went on in the same build folder from the stages the first had finished and ran every
-step, 4 h 28 min in all. The tile says SIGNOFF PASS (setup +10.7 ps at SS, hold +8.1 ps at FF), the top SIGNOFF
-PASS (setup +12.1 ps at SS, hold +5.1 ps at FF, clock slew 45.0 ps at TT, port-register skew 24.4 ps), and flat
-timing of the top with all eight tiles as logic passes at both corners and modes (func setup +6.2 ps at SS, hold
-+2.7 ps at FF). Of the 18 steps only the tile's utilization measure failed (63.5% against 57 to 62%). Commit
-10cc151 makes the top's timing ECO route the whole level afresh after its repairs: carrying on from the routed
-database, its router had stopped on DRT-1231 in every run since top-15, and in all three attempts of run
-signoff-03; routed afresh, it reached zero violations in one attempt of 53 minutes. The 48 leaf ports that face
-another tile have their pins in the channels, not on the die edge, where chip integration cannot reach them. The
-RTL is frozen at commit 2949619.
+**Status: the tile is signed off; the top is not. In run signoff-05 (commit 71652f2) the tile says SIGNOFF PASS
+and the top SIGNOFF FAIL on two items: hold at FF, -4.9 ps on one leaf input of tile 3, and clock slew at TT,
+78.9 ps on ten clock pins behind one slew buffer. Flat timing fails on the same leaf input (-7.2 ps at FF).**
+Commit a9bcfe9 gates `host_req_ready` and `host_rsp_valid` with `host_rst_n`, so that both are low from the
+assertion of the host reset, at power-up as later; before it, both kept their old or power-up value for two host
+edges. That RTL change made the top's layout come out differently from run signoff-04's, and the new layout misses
+the two items above; the causes are in run signoff-05's record in `runs/`, and each needs an ECO on the routed top
+that has not been run. Release 1.0 (commit 10cc151, run signoff-04, both levels SIGNOFF PASS and `--release`
+passing) does not have the host reset gate. Run signoff-05 built both levels from an empty build folder on this
+15-core machine in three makes, none stopped (the tile, the top's placement beside it, then `make signoff
+SIGNOFF_FLAGS=--record`), 4 h 39 min in all. Every own step passes but flat timing and the tile's utilization
+measure. The 48 leaf ports that face another tile have their pins in the channels, not on the die edge, where
+chip integration cannot reach them. The RTL is frozen at commit 2949619 with one change since, the host reset gate.
 
 ## Targets and results
 
-Figures come from run signoff-04 (commit 10cc151; record in `runs/`), whose tile equals run signoff-03's figure for
-figure; they are the sign-off command's with extracted parasitics unless the row names an own script, at the slow
+Figures come from run signoff-05 (commit 71652f2; record in `runs/`), whose tile equals runs signoff-03's and
+signoff-04's figure for figure; they are the sign-off command's with extracted parasitics unless the row names an own script, at the slow
 corner (SS) for setup and the fast corner (FF) for hold. Rows that name an earlier run were not measured again.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz, slack at least 0 | tile +10.7 ps (SS), +143.9 ps (TT), +213.3 ps (FF); top +12.1 ps (SS), +194.9 ps (TT), +282.8 ps (FF) | signoff-04 |
-| Hold | at every corner | tile +8.1 ps at FF, +15.2 ps at TT, +27.3 ps at SS; top +5.1 ps at FF, +16.0 ps at TT, +24.5 ps at SS | signoff-04 |
-| Shift mode | setup and hold | tile setup +5,464 ps, top +312.0 ps; hold as in func at both levels | signoff-04 |
-| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early (tile-12); at the top every leaf input meets setup and hold by the tile's views and in flat timing, whose worst paths start at leaf inputs (setup +6.2 ps at SS into a clock-gate enable of tile 2, hold +2.7 ps at FF) | tile-12, signoff-04 |
-| Slew | Liberty limits | none over at either level | signoff-04 |
-| Clock slew | 60 ps | tile 25.5 ps; top 45.0 ps at TT | signoff-04 |
-| Port-register skew | sign-off's clock check | tile 20.8 ps; top 24.4 ps (at most 50) | signoff-04 |
-| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,430 placed and routed with tree and hold buffers (93 at the tree, 135 at global route) | signoff-04 |
-| Hub cells | 14,000 planned, 28,000 ceiling | 27,370 synthesized; 49,188 routed, with 12,608 leaf port buffers and 3,162 hold buffers at the tree, 3,426 at global route and 425 in the timing ECO | signoff-04 |
+| Core clock, setup | 1.0 GHz, slack at least 0 | tile +10.7 ps (SS), +143.9 ps (TT), +213.3 ps (FF); top +14.7 ps (SS), +189.2 ps (TT), +279.7 ps (FF) | signoff-05 |
+| Hold | at every corner | tile +8.1 ps at FF, +15.2 ps at TT, +27.3 ps at SS; top **-4.9 ps at FF** (one endpoint, `leaf_rsp_valid[25]` into tile 3), +12.4 ps at TT, +22.7 ps at SS: missed | signoff-05 |
+| Shift mode | setup and hold | tile setup +5,464 ps, top +324.9 ps; hold as in func at both levels (top -4.9 ps at FF, missed) | signoff-05 |
+| Leaf port budgets | 400 ps in and out at both levels | tile leaf inputs setup +61.0 ps (SS) and hold +6.5 ps (FF), outputs +346.4 and +29.9 ps, closed 50 ps early (tile-12); at the top one leaf input misses hold at FF by the tile's views (-4.9 ps) and in flat timing (-7.2 ps), both `leaf_rsp_valid[25]` into tile 3 | tile-12, signoff-05 |
+| Slew | Liberty limits | none over at either level | signoff-05 |
+| Clock slew | 60 ps | tile 25.5 ps; top **78.9 ps at TT** on ten pins behind one slew buffer: missed | signoff-05 |
+| Port-register skew | sign-off's clock check | tile 20.8 ps; top 17.0 ps (at most 50) | signoff-05 |
+| Tile cells | 24,000 planned, 48,000 ceiling | 21,609 synthesized, 26,430 placed and routed with tree and hold buffers (93 at the tree, 135 at global route) | signoff-05 |
+| Hub cells | 14,000 planned, 28,000 ceiling | 27,097 synthesized; 51,930 routed, with 12,608 leaf port buffers and 3,923 hold buffers at the tree, 5,164 at global route and 727 in the timing ECO | signoff-05 |
 | Leaf pins | on the die edge | 3,152 on M5 on the die edge; 9,456 on M7 in the channels, a listed miss (the die-edge plan did not route, runs top-10 to top-13) | top-14, `make ran_top-check-pins` |
-| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at global placement, 63.5% at detailed placement (own measure: over its 62% window, listed), 69.1% routed | signoff-04 |
-| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | signoff-04 |
+| Tile outline | 5:1 strip at 58% | 180.9 x 36.18 um, 58.2% at global placement, 63.5% at detailed placement (own measure: over its 62% window, listed), 69.1% routed | signoff-05 |
+| Die area | at most 80,000 um2 (top), 6,550 um2 (tile) | 78,955 um2; 6,545 um2 | signoff-05 |
 | Channels between tiles | at most 10 um | 9.71 to 9.90 um | top-14 |
-| SLVT share | at most 28% of cells | tile 14.8%, top 7.6% (routed) | `make measure-final` in signoff-04 |
-| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels | `make scan` in signoff-04 |
-| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | signoff-04 |
-| Response latency, leaf port to hub port | at most 7 cycles | 4 | signoff-04 |
+| SLVT share | at most 28% of cells | tile 14.8%, top 6.9% (routed) | `make measure-final` in signoff-05 |
+| Scan chains | 8 per tile, 4 hub core, 1 hub host | all 13 chains shift through the final netlists of both levels | `make scan` in signoff-05 |
+| Responses per 1,000 cycles (one mid router) | at least 1,000 | 1,000 | signoff-05 |
+| Response latency, leaf port to hub port | at most 7 cycles | 5 (4 for leaves 0 to 3, 5 for leaves 4 to 7) | signoff-05 |
 | Responses per 1,000 cycles at 2 entries | at least 500 | 500 | `make entries` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 100%; top passes | signoff-04 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | signoff-04 |
-| Power | at the workload | tile 9.45 mW; top 141.9 mW over the virus window with each tile at 11.3 mW | signoff-04 |
-| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.79% | signoff-04 |
-| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 111.1 mW at SS: tiles 77.1 mW together, hub cells 19.0 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in signoff-04 |
-| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.46% VDD and 2.23 to 2.37% VSS; hub 1.79% VDD and 1.41% VSS; worst u_tile4's VDD at 2.46% | `make ir-map` in signoff-04 |
-| IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS), final grid 2.46%; see the table below | `make ir-map-before`, `make ir-map` in signoff-04 |
-| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO's fresh route, routing and LVS pass, DRC passes (on 168 of 836 windows) | signoff-04 |
-| Flat timing | slack at least 0 at both corners and modes | with the top's hand-off constraints: func setup +6.2 ps (SS), +283.9 ps (FF); func hold +18.9 ps (SS), +2.7 ps (FF); shift setup +808.7 ps (SS), hold +29.9 ps (SS) and +9.0 ps (FF) | `make flat-timing` in signoff-04 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 100%; top passes | signoff-05 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | signoff-05 |
+| Power | at the workload | tile 9.45 mW; top 142.2 mW over the virus window with each tile at 11.3 mW | signoff-05 |
+| IR drop | 0.5% tile, 1.9% top | tile 0.29%; top 1.81% | signoff-05 |
+| Power virus | back-to-back broadcasts while every leaf port returns reads | 300 ns window, per tile 0.800 broadcasts and 0.053 leaf responses per core cycle; 111.3 mW at SS: tiles 77.1 mW together, hub cells 19.2 mW, SRAMs 5 x 3 mW (estimate) | `make virus-activity` and `make ir-map` in signoff-05 |
+| IR drop at 1.25 times virus power | 3% on each rail, tile and top added | per tile instance 2.26 to 2.46% VDD and 2.23 to 2.37% VSS; hub 1.63% VDD and 1.42% VSS; worst u_tile4's VDD at 2.46% | `make ir-map` in signoff-05 |
+| IR drop before and after the grid change | 3% on each rail, tile and top added | first grid 4.52% (u_tile4 VSS, run signoff-04), final grid 2.46% (run signoff-05); see the table below | `make ir-map-before` in signoff-04, `make ir-map` in signoff-05 |
+| DRC, LVS, router | clean | tile: 0 router violations, DRC and LVS pass; top: 0 router violations after the timing ECO's fresh route, routing and LVS pass, DRC passes (on 168 of 836 windows) | signoff-05 |
+| Flat timing | slack at least 0 at both corners and modes | with the top's hand-off constraints: func setup +8.5 ps (SS), +280.6 ps (FF); func hold +10.7 ps (SS), **-7.2 ps (FF)** on 4 endpoints of tile 3 behind `leaf_rsp_valid[25]`: missed; shift setup +497.1 ps (SS), hold +29.9 ps (SS) and -7.2 ps (FF) | `make flat-timing` in signoff-05 |
 
-The worst drop per instance at 1.25 times the virus power (111.1 mW at SS), VDD / VSS in percent, tile and top
-added, on run signoff-04's routed top and tile, with the virus activity of their final netlists and the routed
-tile's view. "First grid" is run top-04's grid, rebuilt on the routed top by `make ir-map-before`; "Final grid" is
-the top's own grid, `make ir-map`. The limit is 3% on each rail.
+The worst drop per instance at 1.25 times the virus power (111.3 mW at SS in run signoff-05, 111.1 mW in run
+signoff-04), VDD / VSS in percent, tile and top added, with the virus activity of the final netlists and the routed
+tile's view. "First grid" is run top-04's grid, rebuilt on run signoff-04's routed top by `make ir-map-before`;
+"Final grid" is the top's own grid, `make ir-map` on run signoff-05's routed top. The limit is 3% on each rail.
 
 | Instance | First grid | Final grid |
 |---|---|---|
@@ -84,7 +80,7 @@ the top's own grid, `make ir-map`. The limit is 3% on each rail.
 | u_tile5 | 3.768 / 4.334 | 2.386 / 2.233 |
 | u_tile6 | 3.898 / 4.369 | 2.396 / 2.256 |
 | u_tile7 | 3.791 / 4.190 | 2.327 / 2.271 |
-| hub | 2.773 / 2.650 | 1.792 / 1.405 |
+| hub | 2.773 / 2.650 | 1.633 / 1.415 |
 
 The mesh went from 10 um to 5 um, with three straps of each net under every bump pad instead of one, and M7 from
 10.8 um to 5.4 um, because the tiles lie between bump columns and drew their current sideways through too little
@@ -93,9 +89,9 @@ maps (run ir-01 and run top-14) put the worst point in the hub column at the til
 from the map itself, which read the tile's view written before the tile's clock tree, whose clock pin carries the
 whole register clock load (547 fF), so the last delay buffer before each tile switched that load. The map now reads
 the routed tile's view, as sign-off does (run top-15's record in `runs/`). The maps are
-`doc/images/ir_map_before.svg` and `doc/images/ir_map_after.svg`, both from run signoff-04, in which every timing
-target is met at sign-off, so this "after" is the grid of the signed-off top. Run top-16's maps, on the earlier
-views' netlists, gave the tiles' worst points within 0.01% and the hub's VDD drop at 1.73% (1.79% here).
+`doc/images/ir_map_before.svg` (run signoff-04) and `doc/images/ir_map_after.svg` (run signoff-05). Run
+signoff-04's final grid, on the signed-off top of release 1.0, gave the same tile figures and the hub at 1.79% VDD
+and 1.41% VSS.
 
 ## Open
 
@@ -105,34 +101,46 @@ views' netlists, gave the tiles' worst points within 0.01% and the hub's VDD dro
   1,131 overflows after 50 iterations at best (run top-12). Those runs routed the tiles as cells, which, as run
   top-14 found, leaves a tile's edge pins in router cells that the tile blocks; that part of their overflow has a
   known cause and is the first thing to change in another attempt.
-- Run signoff-04 was not one uninterrupted `make signoff`: the first make was started with a flag combination
-  that the sign-off command refuses and was stopped after 1 h 37 min, and the second went on from the stages it had
-  finished. The flow took 4 h 28 min in all; another make from an empty clone with `SIGNOFF_FLAGS=--record` alone
-  has not been run on commit 10cc151.
-- Flat timing passes (run signoff-04), but its worst func setup at SS, +6.2 ps (`leaf_rsp_valid[23]` into a
-  clock-gate enable of tile 2), and its worst func hold at FF, +2.7 ps (`leaf_rsp_valid[33]` into a pending
-  counter of tile 4), lie under the +10 ps and +3 ps that sign-off meets at both levels. The slow and typical
-  hand-off views keep one clock-to-output table from the latest arrival, so hold at those corners from a view's
-  output is optimistic (integration notes).
-- The timing ECO routes the whole top afresh (run signoff-04: one attempt, zero violations, 53 minutes). Carrying
+- Top hold at FF (run signoff-05): `u_tile3/leaf_rsp_valid[1]` from `leaf_rsp_valid[25]` misses by 4.9 ps at
+  sign-off and by 7.2 ps in flat timing. Its only cell is the port buffer, tile 3's clock pin arrives 88 ps before
+  the mean at FF, and the timing ECO's hold repair left the endpoint (RSZ-0064); a slower twin of the port buffer
+  gives at most 2.9 ps, so the fix is a hold buffer on that net, a routed ECO that has not been run.
+- Top clock slew at TT (run signoff-05): ten clock pins read 78.9 ps against 60 ps, all behind the BUFx4 that the
+  global route stage's slew split placed for the far pins of one leaf clock net, among them the clock pin of the
+  SRAM `u_wcb_data1`. The split should keep macro clock pins on the tree's buffer or use a stronger buffer; not
+  changed yet.
+- The host reset gate assumes that `host_rst_n` is asserted 1 ns or more before the next `host_clk` edge at which a
+  request is offered (integration notes). At an earlier edge the host side may take a request in some registers
+  and not others. The top's crossing entry for the raw reset's paths into the host side is listed with its reason,
+  and the sign-off command does not verify it. The bench runs every host reset with zero delays; a bench mutant that
+  takes `output_free` from the ungated register survives it, because it differs only in the undefined response
+  data while `host_rst_n` is low.
+- Run signoff-05 ran as three makes in one build folder (the tile on commit a5cce49, the top's placement on
+  a9bcfe9, `make signoff` on 71652f2); none was stopped, and the RTL, constraints and flow of the tile are the same
+  in all three commits. One uninterrupted `make signoff` from an empty clone has not been run on the present
+  commit. `signoff run --release` was not run on run signoff-05.
+- Flat timing's worst func setup at SS is +8.5 ps (run signoff-05), under the +10 ps that sign-off meets at both
+  levels. The slow and typical hand-off views keep one clock-to-output table from the latest arrival, so hold at
+  those corners from a view's output is optimistic (integration notes).
+- The timing ECO routes the whole top afresh (run signoff-05: one attempt, zero violations, 65 minutes). Carrying
   on from the routed database (`TOP_ECO_REROUTE=changed`) stopped on DRT-1231 in every run since top-15 on pins of
   nets that the ECO did not touch (six pins of hub registers, five of them scan inputs or enables). By the router's source the
   stop comes from a net that keeps its wires: its search and repair takes each pin that an end of the net's wires
   touches in a worker and stops when none of the pin's access points lies in that worker. Why those wires end
   away from the access points that the router computes again was not found. Routing afresh gives up the extracted
-  wires that the repairs timed: setup at SS fell from +10.0 ps by the repairs' estimate to +1.7 ps on the new
-  wires, and the threshold-voltage ECO took it back to +12.2 ps.
+  wires that the repairs timed: in run signoff-05 setup at SS fell from +12.1 ps by the repairs' estimate to +4.5
+  ps on the new wires, and the threshold-voltage ECO took it to +14.7 ps.
 - The leaf inputs `leaf_rsp_valid` of the inner tiles 2 and 3 have a window of a few ps between setup at SS and hold
   at FF; those tiles' clock pins arrive 15 to 18 ps after the hub's mean once routed, against 3 to 12 ps planned by
   the tree stage (the level-one clock net to their leaf buffer takes 22 ps more on the global routes than estimated).
-- Release 1.0 (commit 10cc151, run signoff-04) goes out with two own checks missing: the tile's utilization
-  measure and the leaf pins on the die edge (pending rows). `signoff run --release` passes on both levels (tile 28
-  checks in 1,470 s, top 30 in 3,090 s); these two are the project's own checks, not the sign-off command's.
+- Release 1.0 (commit 10cc151, run signoff-04) has no host reset gate. It went out with two own checks missing:
+  the tile's utilization measure and the leaf pins on the die edge (pending rows). `signoff run --release` passed on
+  both levels (tile 28 checks in 1,470 s, top 30 in 3,090 s).
 - The tile's utilization at detailed placement is 63.48% of its free core against the own measure's 57% to 62%
   (run tile-13), with the buffers of the placement stage's repairs; the outline is sized for 58.2% at global
   placement.
 - Sign-off counts each tile of the top at 11.3 mW, its virus power at TT on run tile-09's netlist; the tiles'
-  virus power of run signoff-04 (77.1 mW for the eight at SS) is in the targets table.
+  virus power of run signoff-05 (77.1 mW for the eight at SS) is in the targets table.
 - The design review's case 31 (channel pins unreachable) is open. Sign-off's DRC ran on 168 of the top's 836
   windows, so case 32 (the M8 and M9 straps' spacing) rests on that sample.
 - Scan wires are longer with chains by branch: 16,000 um in the tile against 7,200 um in placement bands.
@@ -169,7 +177,7 @@ only, `rumur`.
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of each mode and corner with their port delays resolved, in `build/LEVEL/handoff` (about 1 and 4 minutes with one thread) |
 | `make ran_tile-handoff-reports`, `make ran_top-handoff-reports`, `make handoff-reports-bad` | the sign-off runs' timing reports, the IR map and the virus activity, copied into the hand-off folder; each fails on a report that is missing or was made from another database; and the tile's on a sign-off run that records another database, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | each level's hand-off views read in OpenSTA at every mode and corner and in KLayout, failing on any warning (about 1 and 2 minutes); and the same on constraints that name a port the tile lacks, which must fail |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. Run signoff-01 took 4 h 12 min from an empty clone and build folder, run signoff-04 4 h 28 min on a slower machine, in two makes. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. Run signoff-01 took 4 h 12 min from an empty clone and build folder, run signoff-04 4 h 28 min on a slower machine, in two makes, and run signoff-05 4 h 39 min in three. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
