@@ -134,7 +134,9 @@ The clock slew miss
 Ten clock pins read 78.9 ps at TT against 60 ps, all on ``clock_slew_net_525709``. The global route stage split
 ``clknet_leaf_212_core_clk_regs`` for slew: a BUFx4 L (``ROUTE_CLOCK_SLEW_BUFFER``) at (202.9, 21.5) um now drives
 its seven far pins, among them the clock pin of the SRAM ``u_wcb_data1`` and a tree load cell. That buffer is too
-weak for the SRAM's clock pin, whose arrival the same repair moved to 83.6 ps after the mean at SS. The split
+weak for the SRAM's clock pin (25 fF of the net's 35 fF), whose arrival the same repair moved to 83.6 ps after the
+mean at SS. A probe on the final database that swapped the buffer to its SL twin cut the slew at SS by 13%, which
+is not enough at TT, so the buffer must be larger, which needs routing. The split
 should leave macro clock pins on the tree's own buffer, or use a stronger buffer.
 
 Left open
