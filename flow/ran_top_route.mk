@@ -7,10 +7,11 @@ TOP_ROUTED_TILE_VIEWS ?= $(BUILD)/ran_tile/views
 # They are private, so that no tile or placement stage that make builds on the way to them inherits them (the tile's
 # own stages would read the tile's views through TILE_VIEWS). Make exports no private setting of a pattern, so the
 # targets are listed one by one.
-TOP_ROUTE_TARGETS := ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-final ran_top-handoff \
-	$(addprefix $(TOP_BUILD)/,cts.odb global_route.odb route.odb route.spef eco.odb eco.spef eco_vt.odb final.odb \
-	final.gds final.v final.spef cts.signature global_route.signature route.signature extract.signature eco.signature \
-	eco_extract.signature eco_vt.signature final.signature)
+TOP_ROUTE_TARGETS := ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-eco-close \
+	ran_top-final ran_top-handoff \
+	$(addprefix $(TOP_BUILD)/,cts.odb global_route.odb route.odb route.spef eco.odb eco.spef eco_vt.odb eco_close.odb \
+	final.odb final.gds final.v final.spef cts.signature global_route.signature route.signature extract.signature \
+	eco.signature eco_extract.signature eco_vt.signature eco_close.signature final.signature)
 $(TOP_ROUTE_TARGETS): private export THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_ROUTE_TARGETS): private export TILE_VIEWS = $(TOP_ROUTED_TILE_VIEWS)
 
@@ -123,7 +124,8 @@ define top_route_stage
 		2>&1 | tee $(TOP_LOGS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-final ran_top-routed-image
+.PHONY: ran_top-cts ran_top-global-route ran_top-route ran_top-eco ran_top-eco-vt ran_top-eco-close ran_top-final \
+	ran_top-routed-image
 
 ran_top-cts: $(TOP_BUILD)/cts.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb $(TOP_ROUTED_TILE_VIEWS)/ran_tile_slow.lib \
@@ -186,10 +188,56 @@ $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef $(TOP_BUILD)
 	$(call top_route_stage,eco_vt,$<,$@,STAGE_SPEF=$(TOP_BUILD)/eco.spef)
 $(TOP_BUILD)/eco_vt.signature: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/scripts/eco_vt.tcl
 
-# The finish reads the threshold-voltage ECO's database (TOP_ECO=vt, the default), the timing ECO's (TOP_ECO=1) or
-# the routing stage's (TOP_ECO=0)
-TOP_ECO ?= vt
-TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter vt,$(TOP_ECO)),eco_vt,$(if $(filter 1,$(TOP_ECO)),eco,route)).odb
+# Closing ECO on the threshold-voltage ECO's result (flow/scripts/eco_close.tcl), timed with the timing ECO's
+# extracted wires at the slow, typical and fast corners: a buffer in front of each endpoint that is still under the
+# hold margin at the fast corner, and a larger or moved driver for each clock net with a register or macro clock
+# pin over the slew bound at the typical corner; then the changed nets are routed again. Run signoff-05 left one
+# leaf input at -4.9 ps of hold at FF, which no threshold-voltage twin of its only cell closes, and ten clock pins
+# over sign-off's 60 ps at TT: five behind the global route stage's slew buffer (BUFx4), which drives an SRAM's
+# clock pin (25 fF), and five at the end of a 20 um wire from a tree buffer (BUFx12f) that no larger buffer takes
+# under 59 ps.
+# Hold margin: flat timing read that leaf input 2.3 ps worse than sign-off (-7.2 ps), and the new buffers' nets are
+# timed with the placement estimate. Setup margin: sign-off's 10 ps aim and the estimate's error; the room is the
+# setup slack under which an endpoint is left, since even the fastest buffer took 20 ps of it at the slow corner.
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export CLOSE_HOLD_MARGIN = 5
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export CLOSE_SETUP_MARGIN = 15
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export CLOSE_SETUP_ROOM = 30
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export CLOSE_HOLD_BUFFERS = \
+	BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+# Clock nets over 57 ps are changed, and a larger driver must read 50 ps on the present wires, which leaves room for
+# the new wires of its input and output nets. Nets at 55 to 57 ps keep their wires and their slew. The buffers are
+# the tree's (L).
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export CLOSE_CLOCK_SLEW = 57
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export CLOSE_CLOCK_SLEW_TARGET = 50
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export CLOSE_CLOCK_BUFFERS = BUFx6f_ASAP7_75t_L \
+	BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+$(TOP_BUILD)/eco_close.odb $(TOP_BUILD)/eco_close.signature: private export DROUTE_END_ITER = $(TOP_ECO_DROUTE_END_ITER)
+ran_top-eco-close: $(TOP_BUILD)/eco_close.odb
+# Like the timing ECO, an attempt whose router stops on DRT-1231 is run again with the wires of those pins' nets
+# taken off too, up to three attempts.
+$(TOP_BUILD)/eco_close.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco.spef $(TOP_BUILD)/eco_close.signature
+	mkdir -p $(TOP_LOGS)
+	rm -f $(TOP_BUILD)/eco_close_access_pins.txt $(TOP_LOGS)/eco_close_attempt*.log
+	for attempt in 1 2 3; do \
+		ECO_ACCESS_PINS=$(TOP_BUILD)/eco_close_access_pins.txt STAGE_SPEF=$(TOP_BUILD)/eco.spef ROUTE_REPORTS=$(TOP_REPORTS) \
+			STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/eco_close.tcl \
+			2>&1 | tee $(TOP_LOGS)/eco_close.log; \
+		if [ $${PIPESTATUS[0]} -eq 0 ]; then exit 0; fi; \
+		cp $(TOP_LOGS)/eco_close.log $(TOP_LOGS)/eco_close_attempt$$attempt.log; \
+		grep -q 'ERROR DRT-1231' $(TOP_LOGS)/eco_close.log || exit 1; \
+		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/eco_close.log \
+			>> $(TOP_BUILD)/eco_close_access_pins.txt; \
+		echo "Closing ECO attempt $$attempt stopped on DRT-1231; pins without access point:"; \
+		cat $(TOP_BUILD)/eco_close_access_pins.txt; \
+	done; exit 1
+$(TOP_BUILD)/eco_close.signature: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco.spef $(TOP_ROUTED_TILE_VIEWS)/ran_tile_typical.lib \
+	flow/scripts/eco_close.tcl
+
+# The finish reads the closing ECO's database (TOP_ECO=close, the default), the threshold-voltage ECO's (TOP_ECO=vt),
+# the timing ECO's (TOP_ECO=1) or the routing stage's (TOP_ECO=0)
+TOP_ECO ?= close
+TOP_FINISH_INPUT := $(TOP_BUILD)/$(if $(filter close,$(TOP_ECO)),eco_close,$(if $(filter vt,$(TOP_ECO)),eco_vt,$(if \
+	$(filter 1,$(TOP_ECO)),eco,route))).odb
 
 ran_top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.odb: $(TOP_FINISH_INPUT) $(TOP_ROUTED_TILE_VIEWS)/ran_tile.gds $(TOP_BUILD)/final.signature

@@ -131,13 +131,15 @@ tile 3's mid router A (its pending counter), at -7.2 ps.
 The clock slew miss
 -------------------
 
-Ten clock pins read 78.9 ps at TT against 60 ps, all on ``clock_slew_net_525709``. The global route stage split
-``clknet_leaf_212_core_clk_regs`` for slew: a BUFx4 L (``ROUTE_CLOCK_SLEW_BUFFER``) at (202.9, 21.5) um now drives
-its seven far pins, among them the clock pin of the SRAM ``u_wcb_data1`` and a tree load cell. That buffer is too
-weak for the SRAM's clock pin (25 fF of the net's 35 fF), whose arrival the same repair moved to 83.6 ps after the
-mean at SS. A probe on the final database that swapped the buffer to its SL twin cut the slew at SS by 13%, which
-is not enough at TT, so the buffer must be larger, which needs routing. The split
-should leave macro clock pins on the tree's own buffer, or use a stronger buffer.
+Ten clock pins read over 60 ps at TT. Five of them, up to 78.9 ps, are on ``clock_slew_net_525709``. The global
+route stage split ``clknet_leaf_212_core_clk_regs`` for slew: a BUFx4 L (``ROUTE_CLOCK_SLEW_BUFFER``) at (202.9,
+21.5) um now drives its seven far pins, among them the clock pin of the SRAM ``u_wcb_data1`` and a tree load cell.
+That buffer is too weak for the SRAM's clock pin (25 fF of the net's 35 fF), whose arrival the same repair moved
+to 83.6 ps after the mean at SS. A probe on the final database that swapped the buffer to its SL twin cut the slew
+at SS by 13%, which is not enough at TT, so the buffer must be larger, which needs routing. The other five, 60.0
+to 60.7 ps, are registers of ``u_tag_check`` on ``clknet_3_2__leaf_u_hub.u_tag_check.check_clk``, whose tree
+buffer (BUFx12f) lies 20 um from them. (This paragraph first put all ten pins on the slew buffer's net; a later
+probe of the typical corner, in run signoff-06's record, found the second net.)
 
 Left open
 ---------

@@ -172,7 +172,8 @@ only, `rumur`.
 | `make ran_tile-routed-views` | the routed tile's LEF, GDS and Liberty at the slow, typical and fast corners, for the top |
 | `make ran_top-cts`, `ran_top-global-route`, `ran_top-route`, `ran_top-final` | the same stages for the top; `TOP_DROUTE_END_ITER` stops the detailed router after that iteration, counted from 0 (run top-04 used 1, run top-07 used 2) |
 | `make ran_top-eco` | the timing ECO on the routed top: slew, setup and hold repair on the extracted wires, each changed net by the placement estimate, then the detailed router on the whole level afresh (`TOP_ECO_REROUTE=all`; `changed` carries on from the routed database with only the changed nets' wires taken off, which stopped on DRT-1231 in every run) until no violation is left (`TOP_ECO_DROUTE_END_ITER`, 64), with up to three attempts when the router stops on DRT-1231 |
-| `make ran_top-eco-vt` | the threshold-voltage ECO on the timing ECO's extracted result, which keeps every wire; `ran_top-final` reads its result (`TOP_ECO=1` reads the timing ECO's, `TOP_ECO=0` the routing stage's) |
+| `make ran_top-eco-vt` | the threshold-voltage ECO on the timing ECO's extracted result, which keeps every wire |
+| `make ran_top-eco-close` | the closing ECO on the threshold-voltage ECO's result, timed at SS, TT and FF on the timing ECO's extracted wires: a buffer in front of each endpoint under 5 ps of hold at FF (the fastest of BUFx2 SL, L and R that reaches it with 15 ps of setup left), and a larger or moved driver for each clock net with a register or macro clock pin over 57 ps at TT; then only the changed nets are routed again, with up to three attempts when the router stops on DRT-1231. `ran_top-final` reads its result (`TOP_ECO=vt` reads the threshold-voltage ECO's, `TOP_ECO=1` the timing ECO's, `TOP_ECO=0` the routing stage's) |
 | `make ran_tile-routed-image`, `make ran_top-routed-image` | the pictures of the routed levels |
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of each mode and corner with their port delays resolved, in `build/LEVEL/handoff` (about 1 and 4 minutes with one thread) |
 | `make ran_tile-handoff-reports`, `make ran_top-handoff-reports`, `make handoff-reports-bad` | the sign-off runs' timing reports, the IR map and the virus activity, copied into the hand-off folder; each fails on a report that is missing or was made from another database; and the tile's on a sign-off run that records another database, which must fail |
