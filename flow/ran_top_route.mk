@@ -153,21 +153,25 @@ $(TOP_BUILD)/extract.signature: $(TOP_BUILD)/route.odb flow/scripts/extract.tcl
 ran_top-eco: $(TOP_BUILD)/eco.odb
 # An attempt whose router stops on DRT-1231 (a pin without access point) is run again with the wires of those pins'
 # nets taken off too (ECO_ACCESS_PINS), up to three attempts; each attempt's log is kept. The router prints the
-# database's names, brackets escaped, as the list keeps them.
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.signature
+# database's names, brackets escaped, as the list keeps them. $(1) stage, $(2) input database, $(3) its SPEF
+define top_eco_attempts
 	mkdir -p $(TOP_LOGS)
-	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_LOGS)/eco_attempt*.log
+	rm -f $(TOP_BUILD)/$(1)_access_pins.txt $(TOP_LOGS)/$(1)_attempt*.log
 	for attempt in 1 2 3; do \
-		ECO_ACCESS_PINS=$(TOP_BUILD)/eco_access_pins.txt STAGE_SPEF=$(TOP_BUILD)/route.spef ROUTE_REPORTS=$(TOP_REPORTS) \
-			STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/eco.tcl \
-			2>&1 | tee $(TOP_LOGS)/eco.log; \
+		ECO_ACCESS_PINS=$(TOP_BUILD)/$(1)_access_pins.txt STAGE_SPEF=$(3) ROUTE_REPORTS=$(TOP_REPORTS) \
+			STAGE_INPUT=$(2) STAGE_OUTPUT=$(TOP_BUILD)/$(1).odb openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+			flow/scripts/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(1).log; \
 		if [ $${PIPESTATUS[0]} -eq 0 ]; then exit 0; fi; \
-		cp $(TOP_LOGS)/eco.log $(TOP_LOGS)/eco_attempt$$attempt.log; \
-		grep -q 'ERROR DRT-1231' $(TOP_LOGS)/eco.log || exit 1; \
-		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/eco.log \
-			>> $(TOP_BUILD)/eco_access_pins.txt; \
-		echo "ECO attempt $$attempt stopped on DRT-1231; pins without access point:"; cat $(TOP_BUILD)/eco_access_pins.txt; \
+		cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1)_attempt$$attempt.log; \
+		grep -q 'ERROR DRT-1231' $(TOP_LOGS)/$(1).log || exit 1; \
+		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(1).log \
+			>> $(TOP_BUILD)/$(1)_access_pins.txt; \
+		echo "$(1) attempt $$attempt stopped on DRT-1231; pins without access point:"; \
+		cat $(TOP_BUILD)/$(1)_access_pins.txt; \
 	done; exit 1
+endef
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.signature
+	$(call top_eco_attempts,eco,$<,$(TOP_BUILD)/route.spef)
 $(TOP_BUILD)/eco.signature: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/eco.tcl
 
 # Threshold-voltage ECO on the timing ECO's result (flow/scripts/eco_vt.tcl), timed with that result's extracted
@@ -216,20 +220,7 @@ ran_top-eco-close: $(TOP_BUILD)/eco_close.odb
 # Like the timing ECO, an attempt whose router stops on DRT-1231 is run again with the wires of those pins' nets
 # taken off too, up to three attempts.
 $(TOP_BUILD)/eco_close.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco.spef $(TOP_BUILD)/eco_close.signature
-	mkdir -p $(TOP_LOGS)
-	rm -f $(TOP_BUILD)/eco_close_access_pins.txt $(TOP_LOGS)/eco_close_attempt*.log
-	for attempt in 1 2 3; do \
-		ECO_ACCESS_PINS=$(TOP_BUILD)/eco_close_access_pins.txt STAGE_SPEF=$(TOP_BUILD)/eco.spef ROUTE_REPORTS=$(TOP_REPORTS) \
-			STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/eco_close.tcl \
-			2>&1 | tee $(TOP_LOGS)/eco_close.log; \
-		if [ $${PIPESTATUS[0]} -eq 0 ]; then exit 0; fi; \
-		cp $(TOP_LOGS)/eco_close.log $(TOP_LOGS)/eco_close_attempt$$attempt.log; \
-		grep -q 'ERROR DRT-1231' $(TOP_LOGS)/eco_close.log || exit 1; \
-		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/eco_close.log \
-			>> $(TOP_BUILD)/eco_close_access_pins.txt; \
-		echo "Closing ECO attempt $$attempt stopped on DRT-1231; pins without access point:"; \
-		cat $(TOP_BUILD)/eco_close_access_pins.txt; \
-	done; exit 1
+	$(call top_eco_attempts,eco_close,$<,$(TOP_BUILD)/eco.spef)
 $(TOP_BUILD)/eco_close.signature: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco.spef $(TOP_ROUTED_TILE_VIEWS)/ran_tile_typical.lib \
 	flow/scripts/eco_close.tcl
 
