@@ -472,7 +472,7 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
        top's placement and ``make signoff SIGNOFF_FLAGS=--record`` (commit 71652f2) in three makes, in one build
        folder from empty
      - both levels to their hand-off views in 4 h 39 min; tile SIGNOFF PASS; top SIGNOFF FAIL on hold at FF
-       (-4.9 ps, one tile 3 leaf input) and clock slew at TT (78.9 ps on ten pins behind one slew buffer); flat
+       (-4.9 ps, one tile 3 leaf input) and clock slew at TT (78.9 ps; ten pins on two clock nets); flat
        timing fails on the same leaf input (-7.2 ps at FF); every other own step but the tile's utilization passes
      - +14.7
      - 0
@@ -482,3 +482,17 @@ start at global routing. From tile-05 on, the figures are the sign-off command's
      - 51,930
      - 6,998.7
      - :doc:`signoff_05_host_reset_gate`
+   * - signoff-06
+     - ran_top: the closing ECO on run signoff-05's threshold-voltage ECO (commit 48e1f3b), then ``make signoff
+       SIGNOFF_FLAGS=--record`` in the same build folder, which kept every earlier stage and the tile
+     - two hold buffers, one clock buffer resized and one moved, eight nets routed again (the second attempt, after
+       DRT-1231 on a scan input, to zero violations); SIGNOFF PASS at both levels, flat timing passes, every own
+       step but the tile's utilization measure passes
+     - +13.6
+     - 0
+     - +5.4 (fast)
+     - 0
+     - 0 router
+     - 51,932
+     - 6,998.9
+     - :doc:`signoff_06_closing_eco`

@@ -37,16 +37,16 @@ ran_top,bench_virus_tile6_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile6_responses_per_cycle,0.053
 ran_top,bench_virus_tile7_broadcasts_per_cycle,0.8
 ran_top,bench_virus_tile7_responses_per_cycle,0.053
-ran_top,cell_area_um2,6998.72
+ran_top,cell_area_um2,6998.94
 ran_top,core_area_um2,78488.9
 ran_top,die_area_um2,78955.4
 ran_top,excepted_endpoints,1506
 ran_top,exceptions,15
-ran_top,hold_slack_ns,-0.004941
+ran_top,hold_slack_ns,0.005395
 ran_top,max_delays_ns,6
 ran_top,period_ns,1
-ran_top,power_mw,142.158
-ran_top,setup_slack_ns,0.014741
+ran_top,power_mw,142.157
+ran_top,setup_slack_ns,0.013551
 ran_top,synth_cells,27097
 ran_top,timed_endpoints,60738
-ran_top,wire_length_um,392223
+ran_top,wire_length_um,392216
