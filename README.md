@@ -15,24 +15,17 @@ tiles as black blocks on either side, and the leaf pins and their port buffers i
 
 `ran_tile` after routing (run signoff-04, commit 10cc151; run signoff-05 built the same tile), 180.9 x 36.18 um.
 
-**Status: both levels are signed off. In run signoff-06 (commit 48e1f3b) the tile and the top say SIGNOFF PASS
-and flat timing passes.** Commit a9bcfe9 gates `host_req_ready` and `host_rsp_valid` with `host_rst_n`, so that
-both are low from the assertion of the host reset, at power-up as later; before it, both kept their old or
-power-up value for two host edges. Run signoff-05 built both levels from an empty build folder with that change
-(4 h 39 min in three makes); its top missed hold at FF on one leaf input (-4.9 ps) and clock slew at TT (78.9 ps).
-Run signoff-06 added the closing ECO on the routed top (`make ran_top-eco-close`: two hold buffers, one clock
-buffer resized and one moved, eight nets routed again) and ran `make signoff SIGNOFF_FLAGS=--record` in the same
-build folder, which kept every earlier stage by its signature. Every own step passes but the tile's utilization
-measure (pending). One uninterrupted `make signoff` from an empty clone has not been run on commit 48e1f3b.
-`signoff run --release` passes on both levels with run signoff-06's databases (tile 28 checks passed, top 30),
-each in its own output folder after the run. Release 1.0 (commit 10cc151, run signoff-04) does not have the host
-reset gate. The 48 leaf ports that face another tile have their pins in the channels, not on the die edge, where
-chip integration cannot reach them. The RTL is frozen at commit 2949619 with one change since, the host reset gate.
+**Status: not signed off.** Three items stand open (see Open): the tile's utilization measure fails, the pins of 48
+of the 64 leaf ports lie in the channels between the tiles and not on the die edge, and no single `make signoff`
+from a clean checkout has run on the present commit. In run signoff-06 (commit 48e1f3b) the tile and the top say
+SIGNOFF PASS, and flat timing and every other step of `make signoff` pass; `signoff run --release` passes on both
+levels with that run's databases (tile 28 checks passed, top 30), each in its own output folder. The RTL is frozen
+at commit 2949619 with one change since, the host reset gate (commit a9bcfe9).
 
 ## Targets and results
 
-Figures come from run signoff-06 (commit 48e1f3b; record in `runs/`), whose tile is run signoff-05's and equals
-runs signoff-03's and signoff-04's figure for figure; they are the sign-off command's with extracted parasitics unless the row names an own script, at the slow
+Figures come from run signoff-06 (commit 48e1f3b; record in `runs/`), whose tile was built in run signoff-05;
+they are the sign-off command's with extracted parasitics unless the row names an own script, at the slow
 corner (SS) for setup and the fast corner (FF) for hold. Rows that name an earlier run were not measured again.
 
 | Target | Specification | Result | Run |
@@ -85,14 +78,10 @@ signoff-05's). The limit is 3% on each rail.
 
 The mesh went from 10 um to 5 um, with three straps of each net under every bump pad instead of one, and M7 from
 10.8 um to 5.4 um, because the tiles lie between bump columns and drew their current sideways through too little
-metal. The worst point of both maps is inside u_tile4 (its own drop of 0.57% VDD comes on top of the top's). Earlier
-maps (run ir-01 and run top-14) put the worst point in the hub column at the tiles' clock delay buffers; that came
-from the map itself, which read the tile's view written before the tile's clock tree, whose clock pin carries the
-whole register clock load (547 fF), so the last delay buffer before each tile switched that load. The map now reads
-the routed tile's view, as sign-off does (run top-15's record in `runs/`). The maps are
-`doc/images/ir_map_before.svg` (run signoff-04) and `doc/images/ir_map_after.svg` (run signoff-06). Run
-signoff-04's final grid, on the signed-off top of release 1.0, gave the same tile figures and the hub at 1.79% VDD
-and 1.41% VSS.
+metal. The worst point of both maps is inside u_tile4 (its own drop of 0.57% VDD comes on top of the top's). The map
+reads the routed tile's view, as sign-off does. The maps are `doc/images/ir_map_before.svg` (run signoff-04) and
+`doc/images/ir_map_after.svg` (run signoff-06). Run signoff-04's final grid, on release 1.0's top, gave the same
+tile figures and the hub at 1.79% VDD and 1.41% VSS.
 
 ## Open
 
@@ -121,11 +110,10 @@ and 1.41% VSS.
   and the sign-off command does not verify it. The bench runs every host reset with zero delays; a bench mutant that
   takes `output_free` from the ungated register survives it, because it differs only in the undefined response
   data while `host_rst_n` is low.
-- Run signoff-06's databases come from four makes in one build folder: run signoff-05's three (the tile on commit
-  a5cce49, the top's placement on a9bcfe9, `make signoff` on 71652f2), then the closing ECO and `make signoff` on
-  48e1f3b. None was stopped but the closing ECO's first start (record), and the RTL, constraints and flow up to the
-  threshold-voltage ECO are the same in all of these commits. One uninterrupted `make signoff` from an empty clone
-  has not been run on the present commit.
+- No single `make signoff` from a clean checkout: run signoff-06's databases come from four makes in one build
+  folder: run signoff-05's three (the tile on commit a5cce49, the top's placement on a9bcfe9, `make signoff` on
+  71652f2), then the closing ECO and `make signoff` on 48e1f3b. None was stopped but the closing ECO's first start
+  (record), and the RTL, constraints and flow up to the threshold-voltage ECO are the same in all of these commits.
 - Flat timing's worst func setup at SS is +6.0 ps (run signoff-06, `leaf_rsp_valid[38]` to a clock gate enable in
   tile 4), under the +10 ps aim of the flow's repairs, and its worst hold at FF +3.1 ps. The slow and typical
   hand-off views keep one clock-to-output table from the latest arrival, so hold at those corners from a view's
@@ -186,7 +174,7 @@ only, `rumur`.
 | `make ran_tile-handoff`, `make ran_top-handoff` | each level's GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of each mode and corner with their port delays resolved, in `build/LEVEL/handoff` (about 1 and 4 minutes with one thread) |
 | `make ran_tile-handoff-reports`, `make ran_top-handoff-reports`, `make handoff-reports-bad` | the sign-off runs' timing reports, the IR map and the virus activity, copied into the hand-off folder; each fails on a report that is missing or was made from another database; and the tile's on a sign-off run that records another database, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | each level's hand-off views read in OpenSTA at every mode and corner and in KLayout, failing on any warning (about 1 and 2 minutes); and the same on constraints that name a port the tile lacks, which must fail |
-| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. Run signoff-01 took 4 h 12 min from an empty clone and build folder, run signoff-04 4 h 28 min on a slower machine, in two makes, and run signoff-05 4 h 39 min in three. The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to their hand-off views, `signoff run` on each and every own check, each step whatever the others gave, in one make with three jobs: (1) the tile to its hand-off views with 11 threads, beside the top's synthesis and placement with 4, then `measure` and `measure-bad` with 2 each; (2) the top from its clock tree to its hand-off views with 15 threads, beside the tile's sign-off run with 2, which starts once the tile's hand-off views exist; (3) the top's sign-off run with 11 after it and, one at a time, `xcheck`, `scan`, `bist`, `measure-final`, `virus-activity`, `virus-activity-bad`, `ir-map` and `ir-map-bad` with 2, `handoff-check`, `handoff-check-bad` and `handoff-reports-bad` with 1; (4) `flat-timing` and `flat-timing-bad` with 2 each, and both levels' hand-off reports. From an empty build folder it took 4 h 39 min without the closing ECO (run signoff-05, in three makes); the closing ECO took 79 minutes (run signoff-06). The summary, with each step's minutes, is in `build/signoff/summary.txt`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make signoff-build` | both levels to their hand-off views with the thread counts of `make signoff` |
 | `make scan` | the scan shift simulation through every chain of both levels (placed databases unless `SCAN_TILE_DATABASE` and `SCAN_TOP_DATABASE` name others) |
 | `make measure`, `make measure-final`, `make measure-bad` | SLVT share, utilization and channel width of the placed levels, the SLVT share of the routed ones, and each measurement on a broken copy |
