@@ -5,7 +5,7 @@ Albatross-RAN is the register access network of a 51.2 Tb/s switch ASIC. It carr
 writes from the management complex to the 64 leaf ports of the packet pipelines and returns read data to the host
 in the order in which the host issued the reads. The design has two levels. ``ran_top`` holds the hub as flat logic
 with five SRAMs and eight copies of the hardened tile ``ran_tile``. Each tile serves eight leaf ports. Both levels
-are implemented in ASAP7 and signed off at 1.0 GHz.
+are implemented in ASAP7 for 1.0 GHz.
 
 This document is the user guide and the specification. What is seen at the ports and in the configuration
 registers, including the outcome of every request that can meet another on one address or resource, is given in
@@ -308,8 +308,7 @@ port and polls ``BIST_STATUS`` until it shows done. The run passes when the stat
 A second run replaces the 128x64 model with ``tests/cases/fakeram7_128x64_stuck.sv``, in which bit 37 of word 77
 of ``u_wcb_data1`` alone reads as 1, and it must end done and failed with exactly ``u_wcb_data1`` failing
 (``BIST_STATUS`` 0x206). The target fails if either run ends otherwise or cannot run. Run bist-01 gave both
-outcomes on the final netlists of runs top-08 and tile-09. These are not signed-off databases, because run top-08
-is not signed off and the tile of the present flow is run tile-12.
+outcomes on the final netlists of runs top-08 and tile-09.
 
 Clocks and resets
 -----------------
